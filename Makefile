@@ -88,7 +88,7 @@ power-sources: build/flow/3_pdn.odb
 
 # Own checks on the final database: four-state reset, padding latency, scan flush
 # through every chain, clock insertion and skew at SS and FF on extracted wires,
-# spare distance, SLVT share and the feed points
+# spare distance, spare ties, SLVT share and the feed points
 own-checks: $(BACKEND)/8_final.odb
 	status=0; \
 	$(MAKE) x-check || status=1; \
@@ -99,6 +99,7 @@ own-checks: $(BACKEND)/8_final.odb
 	    openroad -exit -no_init -threads 4 scripts/clock_report.tcl || status=1; \
 	done; \
 	openroad -python -exit scripts/spare_distance.py $(BACKEND)/8_final.odb || status=1; \
+	$(MAKE) spare-ties || status=1; \
 	openroad -python -exit scripts/slvt_share.py $(BACKEND)/8_final.odb || status=1; \
 	$(MAKE) power-sources || status=1; \
 	if [ $$status -eq 0 ]; then echo "OWN CHECKS PASS"; else echo "OWN CHECKS FAIL"; fi; \

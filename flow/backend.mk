@@ -22,7 +22,7 @@ BACKEND_OPENROAD := NUM_CORES=$(BACKEND_THREADS) BACKEND_BUILD=$(BACKEND) \
 
 BACKEND_COMMON := flow/settings.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: cts grt route eco final gds layout-picture clock-report clock-report-test FORCE
+.PHONY: cts grt route eco final gds layout-picture spare-ties spare-ties-bad clock-report clock-report-test FORCE
 
 cts: $(BACKEND)/5_cts.odb
 grt: $(BACKEND)/6_grt.odb
@@ -44,7 +44,7 @@ $(eval $(call backend_stamp,grt,$(BACKEND_COMMON) $(BACKEND)/5_cts.odb flow/glob
 $(eval $(call backend_stamp,route,$(BACKEND_COMMON) $(BACKEND)/6_grt.odb flow/route.tcl))
 $(eval $(call backend_stamp,eco_timing,$(BACKEND_COMMON) $(BACKEND)/7_route.odb flow/eco_timing.tcl))
 $(eval $(call backend_stamp,eco_route,$(BACKEND_COMMON) $(BACKEND)/7_eco_grt.odb flow/eco_route.tcl))
-$(eval $(call backend_stamp,final,$(BACKEND_COMMON) $(BACKEND)/7_route.odb flow/finish.tcl))
+$(eval $(call backend_stamp,final,$(BACKEND_COMMON) $(BACKEND)/7_eco.odb flow/finish.tcl))
 $(eval $(call backend_stamp,gds,$(BACKEND)/8_final.odb))
 
 # Stages
@@ -60,8 +60,7 @@ $(BACKEND)/7_route.odb: $(BACKEND_STAMPS)/route.sha
 	mkdir -p $(BACKEND_LOGS)
 	BACKEND_INPUT=$(BACKEND)/6_grt.odb $(BACKEND_OPENROAD) flow/route.tcl 2>&1 | tee $(BACKEND_LOGS)/7_route.log
 
-# Slew, setup and hold repair on extracted wires, then the changed nets routed again.
-# Not yet in the chain to final: its detailed route ran out of memory at 8 threads.
+# Slew, setup and hold repair on extracted wires, then the changed nets routed again
 $(BACKEND)/7_eco_grt.odb: $(BACKEND_STAMPS)/eco_timing.sha
 	mkdir -p $(BACKEND_LOGS)
 	BACKEND_INPUT=$(BACKEND)/7_route.odb $(BACKEND_OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(BACKEND_LOGS)/7_eco_timing.log
@@ -73,7 +72,7 @@ $(BACKEND)/7_eco.odb: $(BACKEND_STAMPS)/eco_route.sha
 # The DEF and SPEF come from the same session as the database.
 $(BACKEND)/8_final.odb: $(BACKEND_STAMPS)/final.sha
 	mkdir -p $(BACKEND_LOGS)
-	BACKEND_INPUT=$(BACKEND)/7_route.odb $(BACKEND_OPENROAD) flow/finish.tcl 2>&1 | tee $(BACKEND_LOGS)/8_final.log
+	BACKEND_INPUT=$(BACKEND)/7_eco.odb $(BACKEND_OPENROAD) flow/finish.tcl 2>&1 | tee $(BACKEND_LOGS)/8_final.log
 
 # GDS
 # The .lyt names its LEFs relative to the DEF's folder, so it is written for
@@ -94,8 +93,21 @@ $(BACKEND)/8_final.gds: $(BACKEND_STAMPS)/gds.sha
 	  -rd out_file=$@ -rd tech_file=$(BACKEND)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BACKEND_LOGS)/8_gds.log
 
-layout-picture: $(BACKEND)/8_final.gds
-	klayout -zz -rd gds=$< -rd png=$(BACKEND)/layout.png -r scripts/layout_picture.py
+# Floorplan by unit and placement density of the final database
+layout-picture: $(BACKEND)/8_final.odb
+	openroad -python -exit scripts/layout_picture.py $< $(BACKEND)/layout.png
+	openroad -python -exit scripts/layout_picture.py --density $< $(BACKEND)/density.png
+
+# Spare inputs tied through routed nets on M2 and above, and the check on a copy with one cut
+spare-ties: $(BACKEND)/8_final.odb
+	mkdir -p $(BACKEND_LOGS)
+	openroad -python -exit scripts/spare_ties.py $< $(BACKEND)/spare_ties.rpt 2>&1 | tee $(BACKEND_LOGS)/spare_ties.log
+	grep -q '^SPARE TIES PASS' $(BACKEND_LOGS)/spare_ties.log
+
+spare-ties-bad: $(BACKEND)/8_final.odb
+	mkdir -p build/tests
+	openroad -python -exit tests/cases/spare_tie_cut.py $< build/tests/spare_tie_cut.odb
+	! openroad -python -exit scripts/spare_ties.py build/tests/spare_tie_cut.odb
 
 # Clock report
 # CLOCK_DB and CLOCK_CORNER pick the database and the corner (SS, FF or TT).

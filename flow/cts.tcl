@@ -174,12 +174,17 @@ dict for {group pins} $groups {
 }
 lappend tree_nets pclk
 
-# Trunk wires at double width and spacing
+# Trunk rule
+# The trunk runs on M6 and M7 only. Wider wires there cut its resistance, but the
+# deck forbids even multiples of the minimum width (M6.W.3, M7.W.3: 14 markers at
+# the jogs of a double-width trunk in run B4), so the width is three times the
+# minimum, with double spacing. On M2 to M5 a wide rule left via landings that the
+# router could not clear, so those layers keep the default.
 set widths {}
 set spacings {}
-foreach name {M2 M3 M4 M5 M6 M7} {
+foreach name {M6 M7} {
   set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend widths $name [expr {3.0 * [$layer getWidth] / $dbu}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
@@ -331,6 +336,54 @@ for {set round 0} {$round < 10} {incr round} {
   puts [format "Balance round %d: %d delay buffers added, group means %.0f to %.0f ps against %.0f" \
     $round $added [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $latest]
 }
+
+# Macro clock level
+# In run B4 the window macros, among the north groups, came 38 ps after the
+# registers' mean (360 against 321 ps at SS on extracted wires). A macro buffer
+# that arrives more than 10 ps after the mean is fed one level higher in its
+# tree, from the net that drives its leaf buffer's parent, and kept there if its
+# pin then lands nearer the mean.
+set apb_leaves [concat pclk [lmap net [lindex [clock_tree [$block findNet pclk] {^(BUF|INV|CKINV|ICG)}] 1] { $net getName }]]
+set register_sum 0.0
+set register_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL" || [$clock_net getName] in $apb_leaves} continue
+  set pin [sta::find_pin [$inst getName]/CLK]
+  set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
+  incr register_count
+}
+set register_mean [expr {$register_sum / $register_count}]
+for {set index 0} {$index < $macro_count} {incr index} {
+  set buffer [$block findInst clk_macro_$index]
+  foreach pin [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$pin isInputSignal]} { set sink $pin }
+  }
+  set sink_name [[$sink getInst] getName]/[[$sink getMTerm] getName]
+  set before [get_property [sta::find_pin $sink_name] arrival_max_rise]
+  set input [$buffer findITerm A]
+  set parent [$input getNet]
+  set driver [[$parent getFirstOutput] getInst]
+  set note "kept"
+  if {$before > $register_mean + 10 && [regexp {^BUF} [[$driver getMaster] getName]] \
+      && ![regexp {^clk_(trunk|north|west|east|delay)} [$driver getName]]} {
+    set upper [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    estimate_parasitics -placement
+    set after [get_property [sta::find_pin $sink_name] arrival_max_rise]
+    if {abs($after - $register_mean) < abs($before - $register_mean)} {
+      set note [format "raised to %s, %.0f ps" [$upper getName] $after]
+    } else {
+      $input disconnect
+      $input connect $parent
+      estimate_parasitics -placement
+    }
+  }
+  puts [format "Macro %s: %.0f ps against the registers' mean of %.0f ps, %s" [[$sink getInst] getName] $before $register_mean $note]
+}
+
 detailed_placement
 puts "Tree: [expr {[clock seconds] - $tree_start}] s"
 

@@ -13,7 +13,7 @@ source flow/scan_stitch.tcl
 # Electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_connect
 
 # Legalization

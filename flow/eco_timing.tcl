@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 # Extracted wires give more slew than the global route's estimate did (462 pins
 # over the 320 ps limit at SS), so slew and capacitance are repaired first.
-repair_design
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 5
 set changed {}

@@ -9,7 +9,6 @@ proc um {value} {
 }
 
 # Outline
-# The core is sized from the synthesized cell area and the macro area.
 set logic_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,18 +24,13 @@ foreach inst [$block getInsts] {
 set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-
-set core_area [expr {($logic_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set core_width [expr {$core_height * $core_aspect}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
-puts [format "Floorplan: logic %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.1f um2), aspect %.3f, starting utilization %.1f%%" \
+puts [format "Floorplan: logic %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f um2), starting utilization %.1f%%" \
   $logic_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] \
-  [expr {$core_width / $core_height}] \
   [expr {100.0 * ($logic_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \

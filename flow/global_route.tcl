@@ -28,7 +28,7 @@ report_corner_slack
 # Wires on their real layers change setup and hold, so both are repaired again, and
 # the changed nets are routed again incrementally.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement

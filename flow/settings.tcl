@@ -1,8 +1,10 @@
 # Flow settings by stage, shared by the stages and the floorplan check
 
 # Floorplan
-set core_utilization 0.47
-set core_aspect 1.5
+# The outline is fixed since the RTL freeze: 47% starting utilization of the
+# frozen netlist gave 5,506 sites by 734 rows (297.324 x 198.18 um).
+set core_sites 5506
+set core_rows 734
 set core_margin 1.08
 set pair_channel 14.0
 set macro_halo 2.0

@@ -69,6 +69,62 @@ foreach bottom [lrange $y_edges 0 end-1] top [lrange $y_edges 1 end] {
   }
 }
 
+# Second clusters where the logic is densest
+# The grid alone gives about 1.7% of the instances. The points whose 28 um
+# square holds the most cell area (the column stripes and the align stage) get
+# a second cluster half a pitch away, until spares reach about 2.05% of the
+# placed instances, which the tree and repair buffers bring down to about 2%.
+set spare_share 0.0205
+set cluster_cells [expr {1 + [llength $spare_gates] + 4}]
+set bin [expr {round($spare_pitch * $dbu / 2)}]
+array set bin_area {}
+set placed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getName] eq $tap_master} continue
+  incr placed
+  lassign [$inst getLocation] x y
+  set key [expr {$x / $bin}],[expr {$y / $bin}]
+  if {![info exists bin_area($key)]} { set bin_area($key) 0.0 }
+  set bin_area($key) [expr {$bin_area($key) + double([$master getWidth]) * [$master getHeight]}]
+}
+proc free_point {x y} {
+  set core [$::block getCoreArea]
+  if {$x < [$core xMin] + 4000 || $x > [$core xMax] - 4000 || $y < [$core yMin] + 1000 || $y > [$core yMax] - 1000} { return 0 }
+  foreach box $::macros {
+    if {$x > [$box xMin] - $::halo - 3000 && $x < [$box xMax] + $::halo + 3000 && $y > [$box yMin] - $::halo - 1000 && $y < [$box yMax] + $::halo + 1000} {
+      return 0
+    }
+  }
+  return 1
+}
+set ranked {}
+foreach point $points {
+  lassign $point x y
+  set area 0.0
+  foreach dx {-1 0} {
+    foreach dy {-1 0} {
+      set key [expr {$x / $bin + $dx}],[expr {$y / $bin + $dy}]
+      if {[info exists bin_area($key)]} { set area [expr {$area + $bin_area($key)}] }
+    }
+  }
+  lappend ranked [list $area $x $y]
+}
+set wanted [expr {int(ceil($spare_share * $placed / ((1.0 - $spare_share) * $cluster_cells))) - [llength $points]}]
+set extra {}
+foreach entry [lsort -real -decreasing -index 0 $ranked] {
+  if {[llength $extra] >= $wanted} break
+  lassign $entry area x y
+  foreach dx [list [expr {$bin}] [expr {-$bin}]] {
+    if {[free_point [expr {$x + $dx}] $y]} {
+      lappend extra [list [expr {$x + $dx}] $y]
+      break
+    }
+  }
+}
+puts "Spares: [llength $points] grid clusters, [llength $extra] second clusters in the densest squares"
+set points [concat $points $extra]
+
 # Register file: the clusters within 30 um of its centre take pclk flops.
 set sum_x 0.0
 set sum_y 0.0
@@ -150,4 +206,4 @@ global_connect
 foreach object $kept {
   $object setDoNotTouch 1
 }
-puts "Spares: $cluster clusters, $spare_cells cells, [format %.1f [expr {100.0 * $spare_cells / [llength [$block getInsts]]}]]% of instances"
+puts "Spares: $cluster clusters, $spare_cells cells, [format %.2f [expr {100.0 * $spare_cells / ($placed + $spare_cells)}]]% of instances"

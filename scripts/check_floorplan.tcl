@@ -15,8 +15,7 @@ proc fail {message} {
 }
 
 # Settings
-if {$core_utilization != 0.47} { fail "flow utilization is $core_utilization, not 0.47" }
-if {$core_aspect != 1.5} { fail "flow aspect is $core_aspect, not 1.5" }
+if {$core_sites != 5506 || $core_rows != 734} { fail "flow outline is $core_sites sites by $core_rows rows, not 5506 by 734" }
 if {$min_routing_layer ne "M2" || $max_routing_layer ne "M7"} { fail "flow routes $min_routing_layer to $max_routing_layer" }
 if {$core_chains != 8 || $apb_chains != 1} { fail "flow builds $core_chains + $apb_chains chains" }
 
@@ -34,9 +33,13 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($logic + $macro_area) / ($width * $height)}]
 set aspect [expr {$width / $height}]
-puts [format "Core %.2f x %.2f um, aspect %.3f, starting utilization %.2f%%" $width $height $aspect $utilization]
-if {abs($utilization - 47.0) > 1.0} { fail [format "starting utilization %.2f%% is not 47%% within a point" $utilization] }
-if {abs($aspect - 1.5) > 0.05} { fail [format "aspect %.3f is not 1.5" $aspect] }
+puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.2f%%" $width $height \
+  [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $utilization]
+if {[$core xMin] != 1080 || [$core yMin] != 1080 || [$core xMax] != 298404 || [$core yMax] != 199260} {
+  fail "core is not the fixed 297.324 x 198.18 um at (1.08, 1.08)"
+}
+if {[$die dx] != 299484 || [$die dy] != 200340} { fail "die is not the fixed 299.484 x 200.34 um" }
+if {$utilization > 50.0} { fail [format "starting utilization %.2f%% leaves too little room" $utilization] }
 
 # Routing layers
 set tech [ord::get_db_tech]

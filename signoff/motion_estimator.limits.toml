@@ -73,3 +73,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 2314                     # 14,400 blocks per face, 30 frames per second, 1.0 GHz
+
+# Outline, fixed at RTL freeze: 47% starting utilization of the frozen netlist
+# gave a 297.3 x 198.2 um core and a 299.5 x 200.3 um die
+
+[[goal]]
+figure = "die_area_um2"
+max = 60000
