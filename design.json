@@ -71,7 +71,9 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=subpel",
-      "+test=cube"
+      "+test=cube",
+      "+test=interior",
+      "+test=apb_clear"
     ],
     "timescale": "1ns/1ps"
   },

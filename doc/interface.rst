@@ -468,7 +468,7 @@ Writes to read-only fields are ignored.
      - sticky, a read response was not OKAY; write 1 to clear
    * - 9
      - ``PAD_WAIT``
-     - reads 0 in revision A; in revision B sticky, set while the search waits on a band; write 1 to clear
+     - reads 0 in revision A; in revision B sticky, set while the search waits on a band; write 1 to clear (see `PAD_WAIT in revision B`_)
    * - 10
      - ``COMMIT_LOST``
      - sticky, a commit was written while ``COMMIT_BUSY`` or ``PENDING``; write 1 to clear
@@ -505,6 +505,52 @@ the set wins and the bit stays 1.
 After a clear, the bit reads 1 until a snapshot taken after the clear has
 arrived.
 
+PAD_WAIT in revision B
+~~~~~~~~~~~~~~~~~~~~~~
+
+Revision A reads 0 at bit 9 of ``STATUS``, and a write to it changes
+nothing that a read shows.
+Revision B differs from revision A only in this bit and in the corner rule
+of `Band samples`_.
+
+In revision B, ``PAD_WAIT`` is set in every ``clk`` cycle in which the
+search of a block is held for its window and the first window column not
+yet complete still lacks band words from the padding unit.
+A wait on refill data alone does not set it, so a slice whose window
+touches no face edge never sets it.
+It stays set until a write of 1 to bit 9 of ``STATUS``.
+Reads, idle cycles at the ``STATUS`` address and writes with bit 9 at 0
+leave it set, and so do the clears of ``AXI_ERROR`` and ``COMMIT_LOST``.
+
+A wait and a clear can meet in one cycle, and then the set wins, because
+the bit must not miss a wait.
+Software that clears the bit and reads it after the next snapshot learns
+whether the search waited on a band in any cycle from the one in which the
+clear reached the core.
+A clear written while a band wait is going on therefore leaves the bit at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Bit in the core
+     - Bit as read
+   * - a band wait
+     - set
+     - 1 once a snapshot taken after it has arrived
+   * - write of 1 to bit 9, with no band wait when the clear reaches the core
+     - cleared
+     - 0 once a snapshot taken after the clear has arrived
+   * - write of 1 to bit 9 while the search waits on a band
+     - stays set
+     - 1
+   * - ``rst_n`` alone
+     - cleared
+     - 0 during the reset, and 0 after it until the next band wait
+   * - ``presetn`` alone
+     - kept
+     - 0 from the reset until the first snapshot after it, then the core's value
+
 Resets
 ------
 
@@ -529,7 +575,7 @@ A reset of one domain alone leaves the other running.
 * After ``presetn`` alone the registers return to their reset values and
   there is no committed copy, but the core keeps its pending and active
   configurations and its face in progress, and its sticky bits
-  (``AXI_ERROR`` and ``PAD_WAIT``).
+  (``AXI_ERROR``, and ``PAD_WAIT`` in revision B).
   ``COMMIT_LOST`` is kept in the register file, so it is cleared.
 * Each domain's synchronized reset is passed, asserted at once and released
   through a synchronizer, into the other domain, where it clears that side of
@@ -557,6 +603,10 @@ Where requests meet
      - the set wins
    * - APB access while the core is in reset
      - completes; status reads 0; a commit is delivered after the reset
+   * - write of 1 to ``AXI_ERROR`` or ``PAD_WAIT`` in the first ``pclk`` cycles after ``presetn`` alone, before the end of that reset has passed through the core and back
+     - completes and is held in the register file, which sends the clear to the core a few ``pclk`` cycles later, so the first snapshot after the reset already shows it
+   * - write of 1 to ``AXI_ERROR`` or ``PAD_WAIT`` while the core is in reset
+     - completes and is dropped, because the core's reset has already cleared both bits
    * - ``cur_first`` in the first cycle after ``rst_n`` ends
      - not accepted until the configuration has arrived again
    * - ``cur_first`` inside a face

@@ -38,6 +38,38 @@ At 30 frames per second and 1.0 GHz one engine has
 
 This gives about 1,270 cycles, so the engine keeps up with 45% margin,
 which covers the band waits at the top and bottom block rows.
+
+Two bench runs measure the block time with 500 cycles of read latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench run
+     - Blocks
+     - Counted from
+     - Cycles per block
+     - Sign-off figure
+   * - ``test=workload``
+     - 132, in slices of block rows 0, 2, 60, 117 and 119, each starting at a face edge or corner
+     - the first face start to the last result
+     - 2,128
+     - ``bench_cycles_per_block``
+   * - ``test=interior``
+     - 40, block row 60 from column 40 to 79
+     - the first result to the last
+     - 1,278
+     - ``bench_cycles_per_block_interior``
+
+The goal of at most 2,314 cycles per block is held against the workload
+figure, which includes each slice's wait for its first window and the band
+waits of the edge rows.
+The interior figure is the block time once the window is filled.
+A block there takes 1,289 cycles while the fill writes a column between its
+reads, and the last 14 blocks of the row take about 1,215 because the window
+already holds the rest of the row.
+The third block still waits about 650 cycles for its columns, and that wait
+is counted too.
+
 N = 8 columns is the only count from 6 to 8 that divides the 32 dx values,
 so it is the only one that gives exactly 8,192 / N integer cycles with fixed
 column wiring.
@@ -102,6 +134,8 @@ A corner piece loads both: the horizontal neighbour's strip in one buffer
 and the vertical neighbour's in the other, and the source-face select
 picks the buffer for each sample.
 Revision A reads only the horizontal strip there.
+Revision B reads the vertical strip for the samples above or below the
+face and the horizontal strip for the rest.
 
 The strip of edge e lies along the neighbour's shared edge.
 Its along range is the smallest one that covers the taps a0 and a1 of all
@@ -396,6 +430,10 @@ synchronizers' resets synchronously on it.
      - AXI reader
      - core crossing
      - pulse, a response was not OKAY
+   * - ``pad_wait_sticky``
+     - core crossing
+     - register file
+     - revision B only: the sticky ``PAD_WAIT`` bit, sampled at the snapshot capture
 
 The sequencer gives a write slot at least once every 16 cycles while
 ``win_wr_valid`` is high, and in every cycle it has no read to issue.
@@ -456,6 +494,12 @@ The committed copy changes only at a commit, after the acknowledgement, so
 it is stable while the core samples it.
 The status snapshot crosses the other way in the same form, and a sticky
 clear is held data (a mask) with its own toggle.
+After an APB reset alone the register file takes writes a few ``pclk``
+cycles before its side of the handshakes leaves the returned reset, so a
+clear written then waits in the register file and is sent once that side
+is out of reset.
+A clear written during a core reset is dropped, because the core's reset
+has already cleared the sticky bits.
 Every crossing bound is one period of the receiving clock, set by
 ``set_max_delay -ignore_clock_latency`` and checked in both modes.
 
@@ -466,8 +510,21 @@ The data flow runs west to east.
 Macros take 14,196 um2 (8 x 16.72 x 84, 2 x 16.72 x 42, 1 x 33.25 x 46.8).
 With the synthesized logic area L, a starting utilization of 47% gives a
 core of (14,196 + L) / 0.47, drawn at about 1.5:1, wide side east-west.
-The trial synthesis replaces the first estimate of L = 6,000 um2, and the
-flow prints the core it derives.
+The RTL at its freeze synthesized to L = 13,506 um2, which gave a core of 5,506
+sites by 734 rows (297.324 x 198.18 um) and a die of 299.484 x 200.34 um.
+Since the RTL freeze this outline is fixed in the flow settings, and the
+floorplan check reports the starting utilization that each synthesis gives
+within it.
+
+The planned size is 100,000 cells, the ceiling of the sign-off limits.
+The first estimate of 50,000 cells was low.
+Trial synthesis at N = 8 counted 88,024 cells in the first placement trial
+and 100,673 for the frozen RTL, about 4,100 of them in each candidate column.
+Fewer columns do not buy the size back.
+N = 6 would save two columns, about 8,000 cells, for about 92,000 in all,
+but it takes six groups of six dx values, 6 x 32 x 8 = 1,536 integer cycles
+per block, against the 8,192 / N = 1,365 that the integer search is allowed.
+So N stays 8, and the design stands at the planned size.
 
 The window macros stand in a row along the north edge in four facing pairs,
 one pair per row bank.
@@ -538,6 +595,9 @@ Revision B
 
 Revision B keeps every instance of revision A in place and changes only
 wires and vias above M1.
+Its RTL, reference model and testbench are revision A's with the patches in
+``eco/``, which ``make revb-sources`` applies to a copy, so revision A's
+sources and database stay as they are.
 
 1. At a cube corner the samples come from the vertical neighbour. The
    source-face select in ``me_select_gate`` is rewired from "V and not H"
@@ -548,3 +608,102 @@ wires and vias above M1.
    in the status snapshot, and a few spare gates, joined to the existing
    clear pulse, snapshot capture and status read select, which the
    revision A netlist keeps by name.
+
+What the ports show of both changes is in the interface document
+(Malayaite-ME interface, sections Band samples and Status).
+
+Corner select
+~~~~~~~~~~~~~
+
+The select is the NOR2 ``u_padding/u_select_gate/u_select``, with A on
+``inside_rows`` and B on ``horizontal_band``.
+Its pin B moves to the tie-low net of the nearest spare cluster, so
+``use_vertical`` becomes "not inside rows", which is V for every band sample.
+No spare gate is used.
+The gate that drives ``horizontal_band`` keeps its place and is left
+without a load.
+The patched RTL ties the same pin to 0 in ``me_select_gate``.
+
+Sticky PAD_WAIT
+~~~~~~~~~~~~~~~
+
+The two flops compute::
+
+    sticky   <= core_rst_n & (pad_wait | (sticky & ~clear_pad_wait))
+    snapshot <= apb_link_rst_n & (snapshot_capture ? sticky : snapshot)
+
+and bit 9 of ``apb_prdata`` takes ``status_read_select & snapshot`` on top
+of its revision A value, while ``apb_rst_n`` is high.
+A set in the cycle of a clear pulse therefore wins, as for ``AXI_ERROR``.
+A core reset clears the sticky flop, and the crossed reset clears the
+snapshot, so an APB reset alone leaves the sticky flop as it is.
+The spare flops are ``SDFH`` scan flops, whose only output is QN, so each
+holds its bit and gives it inverted.
+Each gate is the nearest free spare of its kind, and the flops keep their
+clock, scan enable and scan input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Pins and nets
+   * - NOR2, near the sticky flop
+     - A on the sticky flop's QN, B on ``u_core_crossing/clear_pad_wait``, Y gives ``sticky & ~clear_pad_wait``
+   * - OR2, near the sticky flop
+     - A on ``u_core_crossing/pad_wait``, B on the NOR2's Y
+   * - AND2, near the sticky flop
+     - A on the OR2's Y, B on the nearest copy of ``core_rst_n``, Y on the sticky flop's D
+   * - scan flop on a ``clk`` leaf, between the two kept nets
+     - the sticky flop
+   * - INV, near the snapshot flop
+     - A on ``u_registers/snapshot_capture``
+   * - AOI22, near the snapshot flop
+     - A1 on ``snapshot_capture``, A2 on the sticky flop's QN, B1 on the INV's Y, B2 on the snapshot flop's QN
+   * - AND2, near the snapshot flop
+     - A on the AOI22's Y, B on the nearest copy of ``apb_link_rst_n``, Y on the snapshot flop's D
+   * - scan flop on a ``pclk`` leaf, near the register file
+     - the snapshot flop
+   * - NAND2, near ``apb_prdata[9]``
+     - A on ``u_registers/status_read_select``, B on the nearest copy of ``apb_rst_n``
+   * - NOR2, near ``apb_prdata[9]``
+     - A on the snapshot flop's QN, B on the NAND2's Y
+   * - OR2, near ``apb_prdata[9]``
+     - A on the net that drives the D pin of the ``apb_prdata[9]`` flop in revision A, B on the NOR2's Y, Y on that D pin
+
+That is 9 spare gates and 2 spare flops against the limit of 30 rewired
+spare gates.
+The AOI22 takes both QN outputs, so its output is the selected bit itself.
+
+The register file samples the sticky flop directly, because the plan gives
+``PAD_WAIT`` no status hold register in the core.
+Unlike the other status fields it is not held while the snapshot is taken.
+It changes at most once per set or clear, a sample caught on a change
+settles to the old or the new value, and both are correct, and the
+snapshot flop has a whole ``pclk`` period before a read uses it.
+Revision B's sign-off configuration lists this crossing as qualified by the
+snapshot response.
+
+Verification of revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched testbench adds the run ``test=pad_wait`` and extends
+``test=cube`` with eight one-block faces at corners of the front, right,
+left and back faces, two of each corner kind.
+Their vertical neighbours are straight, turned a quarter and flipped, and
+the bench checks that each of these blocks gives a different result under
+revision A's rule, so the run tells the two rules apart.
+``test=pad_wait`` checks that a wait on refill alone leaves the bit clear,
+that a band wait sets it, that reads, idle cycles and other writes keep it,
+that a write of 1 clears it, that a clear during a band wait leaves it set,
+and a reset of each domain alone, with a read in the first ``pclk`` cycle
+after each reset.
+
+``make revb-bench`` runs every run of the patched testbench on the patched
+RTL, and the padding unit's own testbench with the patched model.
+``make revb-cross`` runs each revision's testbench on the other's RTL, and
+passes only when ``test=cube`` fails with a wrong result in both.
+A port-level testbench cannot place a clear on the exact last cycle of a
+wait, so the order of set and clear in one cycle is not observable in a
+run.
+It rests on the patched RTL, and on the equivalence check of the respun
+netlist against it.

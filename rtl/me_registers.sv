@@ -120,6 +120,9 @@ module me_registers
   logic [7:0]  snapshot_faces;
   logic [31:0] status_word;
   logic        status_write;
+  logic [1:0]  clear_written;
+  logic [1:0]  clear_waiting;
+  logic [1:0]  clear_next;
   logic        clear_core;
 
   // Kept by name for the metal-only PAD_WAIT change: the snapshot capture
@@ -362,9 +365,11 @@ module me_registers
 
   // Sticky clears
   // The mask is held data for the core. It is rewritten at most once per
-  // transfer, two pclk periods, while the core takes it within three clk
-  // periods of the toggle, so it needs no acknowledgement.
-  assign clear_core = status_write & link_rst_n & (write_data[8] | write_data[9]);
+  // pclk period, while the core takes it within three clk periods of the
+  // toggle, so it needs no acknowledgement.
+  assign clear_written = status_write ? write_data[9:8] : 2'b00;
+  assign clear_next = clear_waiting | clear_written;
+  assign clear_core = clear_next != 2'b00;
 
   always_ff @(posedge pclk) begin
     if (!link_rst_n) begin
@@ -372,7 +377,22 @@ module me_registers
       clear_mask <= '0;
     end else if (clear_core) begin
       clear_request <= ~clear_request;
-      clear_mask <= write_data[9:8];
+      clear_mask <= clear_next;
+    end
+  end
+
+  // Waiting clear
+  // After presetn alone, writes are taken a few cycles before the link is out
+  // of reset, so a clear written then waits here and is sent once the link is
+  // up. A core reset drops it, because that reset has already cleared the
+  // sticky bits, and a clear sent after it could clear a bit set since.
+  always_ff @(posedge pclk) begin
+    if (!rst_n || !core_rst_n) begin
+      clear_waiting <= '0;
+    end else if (!link_rst_n) begin
+      clear_waiting <= clear_next;
+    end else begin
+      clear_waiting <= '0;
     end
   end
 

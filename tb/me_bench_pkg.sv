@@ -218,6 +218,7 @@ package me_bench_pkg;
   localparam int STYLE_MIXED = 0;
   localparam int STYLE_OUTWARD = 1;
   localparam int STYLE_SUBPEL = 2;
+  localparam int STYLE_COLUMNS = 3;
 
   typedef struct packed {
     bit [127:0] data;
@@ -298,6 +299,12 @@ package me_bench_pkg;
           mv_x = 4 * (int'(hash % 24) - 12) + index % 4;
           mv_y = 4 * (int'(hash / 24 % 24) - 12) + index / 4 % 4;
           return displaced(configuration, bx, by, mv_x, mv_y, 0, hash);
+        end
+        STYLE_COLUMNS: begin
+          // Integer vectors whose dx falls on each candidate column in turn
+          mv_x = 4 * (8 * int'(hash % 4) + index % 8 - 16);
+          mv_y = 4 * (int'(hash / 4 % 32) - 16);
+          return displaced(configuration, bx, by, mv_x, mv_y, 1, hash);
         end
         STYLE_OUTWARD: begin
           // Toward the nearest face edges, into the bands and the corner

@@ -368,11 +368,13 @@ module motion_estimator_tb;
   longint last_result_cycle;
   longint face_start_cycle[int];
   longint face_end_cycle[int];
+  longint result_cycles[$];
 
   always @(posedge clk) begin
     if (rst_n && res_valid && res_ready) begin
       progress_count++;
       last_result_cycle = cycle;
+      result_cycles.push_back(cycle);
       face_end_cycle[faces_started - 1] = cycle;
       if (expected_results.size() == 0) begin
         fail({"result with no block waiting for one: ", result_text(res_data)});
@@ -790,6 +792,32 @@ module motion_estimator_tb;
     cycles = last_result_cycle - first_face_cycle;
     $display("workload: %0d blocks in %0d cycles from the first face start to the last result", blocks, cycles);
     $display("FIGURE cycles_per_block %0d", (cycles + blocks / 2) / blocks);
+  endtask
+
+  // One interior block row, where the window is filled ahead of the search
+  // and the fill writes between its reads. The figure counts from the first
+  // result to the last, so it leaves out the wait for the first window.
+  // The winners fall on each candidate column in turn, because write slots
+  // land inside candidates here, and a column that summed a slot's empty read
+  // would lose its winner.
+  task automatic test_interior();
+    int slice;
+    int blocks;
+    longint cycles;
+    setup_memory(2048);
+    axi_latency = 500;
+    axi_jitter = 120;
+    rgap_percent = 3;
+    run_limit_cycles = 200000;
+    slice = add_configuration(cube::cube_config(CUBE_FRONT, 2048, 60, 60, 40, 79));
+    blocks = slice_block_count(configurations[slice]);
+    queue_face(slice, 0, STYLE_COLUMNS, 1000);
+    commit_configuration(slice);
+    wait_until_drained("interior");
+    cycles = result_cycles[blocks - 1] - result_cycles[0];
+    $display("interior: %0d blocks of block row 60, first result %0d cycles after the face start, last %0d cycles later",
+        blocks, result_cycles[0] - first_face_cycle, cycles);
+    $display("FIGURE cycles_per_block_interior %0d", (cycles + (blocks - 1) / 2) / (blocks - 1));
   endtask
 
   task automatic test_stream();
@@ -1223,6 +1251,49 @@ module motion_estimator_tb;
     wait_until_drained("face after the commit");
   endtask
 
+  // The core keeps AXI_ERROR through an APB reset, and a clear written in the
+  // first pclk cycle after the reset must still reach the core.
+  // The write takes effect on the same pclk edge at which the returned APB
+  // reset releases the register file's side of the clear handshake, so the
+  // register file must hold the clear until that side is out of reset.
+  task automatic test_apb_clear();
+    int slice;
+    setup_memory(2048);
+    axi_latency = 100;
+    axi_jitter = 50;
+    run_limit_cycles = 200000;
+    memory.add_error_region(CUBE_FRONT, 24, 47, 84, 86);
+    slice = add_configuration(cube::cube_config(CUBE_FRONT, 2048, 5, 5, 0, 2));
+    queue_face(slice, 0, STYLE_MIXED, 1100);
+    commit_configuration(slice);
+    wait_until_drained("face with error responses");
+    if (error_beats == 0) begin
+      fail("no read touched the error region");
+    end
+    settle_snapshot();
+    expect_status(STATUS_AXI_ERROR, STATUS_AXI_ERROR, "after error responses");
+
+    // Kept
+    @(posedge pclk);
+    #2.1;
+    presetn = 1'b0;
+    apb_committed = 1'b0;
+    #3.0;
+    presetn = 1'b1;
+    settle_snapshot();
+    expect_status(STATUS_AXI_ERROR, STATUS_AXI_ERROR, "after an APB reset");
+
+    // Cleared from the first cycle
+    @(posedge pclk);
+    #2.1;
+    presetn = 1'b0;
+    #3.0;
+    presetn = 1'b1;
+    apb_write(REG_STATUS, STATUS_AXI_ERROR, 4'hF, 1'b0, 3, 1'b1);
+    settle_snapshot();
+    expect_status(0, STATUS_AXI_ERROR, "after a clear written in the first cycle after an APB reset");
+  endtask
+
   task automatic test_subpel();
     int slice;
     setup_memory(2048);
@@ -1248,6 +1319,13 @@ module motion_estimator_tb;
     end
   endtask
 
+  // Turned neighbours give each edge its own flip bit. No run can see whether
+  // the padding unit's stage 4 loads that bit while its front end is held.
+  // The front end holds only while a sample waits in stage 5, and the stages
+  // behind it then carry later samples of the same band word, or bubbles
+  // worked out from its request. All of them share the word's source edge, so
+  // stage 3 already holds the same bit, and the mutant that loads it in every
+  // cycle is equivalent.
   task automatic test_cube();
     int slices[4];
     setup_memory(2048);
@@ -1375,6 +1453,8 @@ module motion_estimator_tb;
       "apb_reset": test_apb_reset();
       "subpel": test_subpel();
       "cube": test_cube();
+      "interior": test_interior();
+      "apb_clear": test_apb_clear();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -1,0 +1,185 @@
+# Revision B, the metal-only respin of revision A's final database
+include = ["signoff/motion_estimator.limits.toml", "signoff/motion_estimator.power.toml"]
+# The patched copy that make revb-sources writes
+design = "$revb/src/design.json"
+
+# 100,000 cells flat: every tool gets four times its usual time.
+patience = 4
+
+[vars]
+revb = "build/revb"
+
+[files]
+synth = "$revb/1_synth.v"
+odb = "$revb/9_revb.odb"
+gds = "$revb/9_revb.gds"
+
+# Metal-only change
+# Layers below V0 are the cells' own, so base_layers covers them.
+[frozen]
+start = "build/backend/8_final.odb"
+keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V0", "M1"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Modes, functional first
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Timing beyond the specification's limits
+
+[timing]
+max_delay_ns = 1.0             # resets and clk/pclk crossings are bounded to one clk period
+
+# The functional budgets hold in shift mode too, where the SDC keeps them.
+[[timing.port]]
+name = ["axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["cur_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan ports have half the period of their chain's clock outside, in both modes.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["clk", "pclk", "rst_n", "presetn"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Macros: the kit's views, with our own simulation models
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# Crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each raw reset clears only the two-flop reset synchronizer (me_sync_reset) of its own domain, which releases it on that domain's clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset*", "u_apb_reset*"]
+modes = ["func"]
+reason = "each synchronized reset, and its returned copy, asserts the other domain's me_sync_reset at once and is released there on that domain's clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers*_request*", "u_core_crossing*commit_acknowledge*", "u_core_crossing*snapshot_response*"]
+reason = "commit, snapshot and clear requests and their answers are level toggles, each through a two-flop synchronizer (me_sync_bit) in the receiving unit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers*committed*", "u_registers*clear_mask*"]
+reason = "the committed configuration and the clear mask are held in the pclk domain and loaded by the core only on the synchronized commit or clear toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_crossing*status_*"]
+reason = "the status hold registers are held in the core domain and sampled by the register file only on the synchronized snapshot response"
+
+[[crossing]]
+scheme = "qualified"
+from = ["spare_*_flop_*"]
+reason = "revision B's sticky PAD_WAIT is a core spare flop, loaded into the register file's spare snapshot flop only on the synchronized snapshot response. It is not held, so a load caught on its change settles to either value, both correct, within the pclk period before a read uses it"
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain flops and the chains are stitched by placement after synthesis, so the synthesized netlist has no scan"
+
+# Ports that the interface fixes
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]"]
+reason = "read addresses are 8-byte aligned, so the three low address bits are always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "bursts have at most 8 beats, so the five high length bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the two low byte-address bits are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[39]", "res_data[47]", "res_data[56]", "res_data[57]", "res_data[58]", "res_data[59]", "res_data[60]", "res_data[61]", "res_data[62]", "res_data[63]"]
+reason = "the result word's bits 39, 47 and 63 to 56 are reserved and always 0"

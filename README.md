@@ -75,9 +75,17 @@ committed files.
 
 ## RTL freeze
 
-The RTL is frozen at commit 056d736, the netlist of run P4 and of every later
-run. A later change to `rtl/` needs a reason from a report, a review or a
-failing test, named in its commit.
+The RTL was frozen at commit 056d736, the netlist of run P4. A later change to
+`rtl/` needs a reason from a report, a review or a failing test, named in its
+commit. Changes since the freeze:
+
+| Change | Reason |
+|---|---|
+| A sticky clear written while the register file's link is still leaving an APB reset waits and is sent once the link is up (`me_registers`, two flops) | bench run `apb_clear` failed: the first `AXI_ERROR` clear after `presetn` alone was lost |
+
+Run B4 was laid out from a netlist older than the freeze (the synthesis stamp
+had been reset by hand, so the flow kept a stale netlist); run B5 starts from
+a fresh synthesis of 056d736.
 
 ## Documents
 
