@@ -33,15 +33,15 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 # Synthesis
-# The kit's adder map (FAx1, HAxp5) and the generic ABC pass in synth give slow
-# arithmetic at 1 GHz, so both are dropped and ABC maps for speed alone.
-export ADDER_MAP_FILE =
-export SYNTH_ARGS     = -noabc
-export ABC_AREA       = 0
+# flow/synth.tcl keeps every register under its RTL name, for the rtl check.
+# It leaves out the kit's adder map (FAx1, HAxp5) and the generic ABC pass in
+# synth, which give slow arithmetic at 1 GHz, so ABC maps for speed alone.
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export ABC_AREA     = 0
 
-# Every module is kept, small ones too, so cell names carry the column,
-# synchronizer and wrapper instances for region guides and scan stitching.
-export SYNTH_HIERARCHICAL      = 1
+# The script is hierarchical. Every module is kept, small ones too, so cell names
+# carry the column, synchronizer and wrapper instances for region guides and
+# scan stitching.
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 export NUM_CORES = 8

@@ -46,7 +46,7 @@ endef
 
 # Synthesis takes its clock period from config.mk, not from the SDC. The hash
 # covers the RTL files' names too, so a change to design.json's list counts.
-$(eval $(call stamp,synth,flow/config.mk $(VERILOG_FILES)))
+$(eval $(call stamp,synth,flow/config.mk flow/synth.tcl $(VERILOG_FILES)))
 $(eval $(call stamp,floorplan,$(COMMON) $(BUILD)/1_synth.odb flow/floorplan.tcl flow/pins.tcl))
 $(eval $(call stamp,pdn,$(COMMON) $(BUILD)/2_floorplan.odb flow/pdn.tcl))
 $(eval $(call stamp,place_gpl,$(COMMON) $(BUILD)/3_pdn.odb flow/global_place.tcl flow/scan_swap.tcl flow/pins.tcl))

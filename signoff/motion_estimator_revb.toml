@@ -166,11 +166,6 @@ reason = "scan flops replace plain flops and the chains are stitched by placemen
 
 [[allow]]
 what = "constant_output"
-names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]"]
-reason = "read addresses are 8-byte aligned, so the three low address bits are always 0"
-
-[[allow]]
-what = "constant_output"
 names = ["axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
 reason = "bursts have at most 8 beats, so the five high length bits are always 0"
 
@@ -178,8 +173,3 @@ reason = "bursts have at most 8 beats, so the five high length bits are always 0
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words, so the two low byte-address bits are ignored"
-
-[[allow]]
-what = "constant_output"
-names = ["res_data[39]", "res_data[47]", "res_data[56]", "res_data[57]", "res_data[58]", "res_data[59]", "res_data[60]", "res_data[61]", "res_data[62]", "res_data[63]"]
-reason = "the result word's bits 39, 47 and 63 to 56 are reserved and always 0"
