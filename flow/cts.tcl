@@ -69,7 +69,10 @@ puts [format "Centroid of %d clk sinks: %.1f %.1f um" $count $centroid_x $centro
 
 # Groups of sinks
 # The west strip ends at the window macros' west edge, and the north group holds
-# the registers between and just below those macros.
+# the registers between and just below those macros. The window unit's registers
+# join the north group wherever they lie: in run B5 an align stage's registers
+# spread from the pair mouth down to the column stripes, and a path from a north
+# leaf at 386 ps to an east leaf at 278 ps missed setup at global route.
 set west_edge 1e9
 set north_edge 1e9
 foreach inst [$block getInsts] {
@@ -88,7 +91,7 @@ foreach pin [$root getITerms] {
     set group [expr {$gate ? "west_gates" : "west"}]
   } elseif {$gate} {
     set group east_gates
-  } elseif {$y > $north_edge} {
+  } elseif {$y > $north_edge || [string match u_window/* [[$pin getInst] getName]]} {
     set group north
   } else {
     set group east
@@ -125,9 +128,13 @@ foreach step {1 2} {
   lappend trunk_nets $trunk
 }
 set west_tap [add_buffer clk_west $trunk_master {*}[centre [dict get $groups west]] [lindex $trunk_nets 0]]
-lassign [centre [dict get $groups north]] north_x north_y
-set north_tap [add_buffer clk_north $trunk_master [expr {($centroid_x + $north_x) / 2}] [expr {($centroid_y + $north_y) / 2}] $trunk]
-lappend trunk_nets $west_tap $north_tap
+lappend trunk_nets $west_tap
+
+# The north groups hang on the trunk's end like the east group. Through a tap
+# buffer of their own they came latest of all (root inputs at 219 to 225 ps
+# against 172 ps for the east root in run B5), and every other group was
+# delayed to match them.
+set north_tap $trunk
 
 # Large groups in parts
 # The west strip's 3,500 registers took a tree of five levels below one root, and its
