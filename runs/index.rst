@@ -109,3 +109,13 @@ Area is the standard-cell and macro area from the placer.
      - 0 router markers; 14 deck markers (M6.W.3)
      - 30,167
      - `b4-route-and-signoff.rst`
+   * - B5
+     - 5013d57
+     - global route; detailed route stopped by the memory limit in its second pass (3,522 markers)
+     - -3.9
+     - -0.004
+     - +3.1 (FF)
+     - none
+     - not finished
+     - 30,268
+     - `b5-tree-and-repair-route.rst`

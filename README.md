@@ -60,13 +60,16 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
 | `make padding-test` | padding unit latency testbench |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow` |
 | `make cts`, `make grt`, `make route` | clock tree, global and detailed routing into `build/backend` |
+| `make eco` | slew, setup and hold repair on extracted wires, then the route of the changed nets alone, with every other wire held |
 | `make final`, `make gds` | fill, final database, DEF and SPEF, then the GDS through KLayout with the platform's layer table |
+| `make layout-picture` | the final database by unit, and its placement density, as PNG |
 | `make signoff` | everything from a clean checkout to GDS, the layout picture, the hand-off views, the whole `signoff` run (recorded in `runs/signoff.csv`) and the own checks; hours, outside CI |
-| `make own-checks` | the own checks on the final database: four-state reset, padding latency, scan flush, clock insertion and skew at SS and FF, spare distance, SLVT share, feed points |
+| `make own-checks` | the own checks on the final database: four-state reset, padding latency, scan flush, clock insertion and skew at SS and FF, spare distance, spare ties, SLVT share, feed points |
 | `make views` | abstract LEF, Liberty models at SS and FF (one corner a session), netlist, SPEF and SDC in `build/views` |
 | `make x-check` | four-state reset check in Icarus |
 | `make scan-flush` | structural trace and shift simulation of all nine scan chains of the placed netlist |
-| `make slvt-check`, `make spare-check`, `make clock-report` | single own checks; each has a `-bad` or `-test` twin that must fail |
+| `make slvt-check`, `make spare-check`, `make spare-ties`, `make clock-report` | single own checks; each has a `-bad` or `-test` twin that must fail |
+| `make revb-sources`, `make revb-bench`, `make revb-cross` | revision B's patched copy of the sources, its bench, and each revision's bench on the other's RTL |
 | `make power-sources` | regenerates the drop analysis's feed points and fails if the committed file differs |
 | `make model-check` | the reference model against an independent reading of its arithmetic |
 
