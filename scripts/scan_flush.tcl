@@ -202,4 +202,5 @@ puts $f "task automatic zero_inputs;\n[join $zero \n]\nendtask"
 puts $f "[$block getName] dut (.*);"
 close $f
 
-write_verilog -remove_cells {TAPCELL*} $out/netlist.v
+# Fill and taps have no function, and the final database holds fill.
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/netlist.v
