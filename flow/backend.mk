@@ -42,7 +42,7 @@ endef
 $(eval $(call backend_stamp,cts,$(BACKEND_COMMON) $(PLACE_ODB) flow/cts.tcl))
 $(eval $(call backend_stamp,grt,$(BACKEND_COMMON) $(BACKEND)/5_cts.odb flow/global_route.tcl))
 $(eval $(call backend_stamp,route,$(BACKEND_COMMON) $(BACKEND)/6_grt.odb flow/route.tcl))
-$(eval $(call backend_stamp,eco_timing,$(BACKEND_COMMON) $(BACKEND)/7_route.odb flow/eco_timing.tcl))
+$(eval $(call backend_stamp,eco_timing,$(BACKEND_COMMON) $(BACKEND)/7_route.odb flow/eco_extract.tcl flow/eco_timing.tcl))
 $(eval $(call backend_stamp,eco_route,$(BACKEND)/7_eco_grt.odb flow/eco_route.tcl flow/route_held.py flow/splice_routes.py))
 $(eval $(call backend_stamp,final,$(BACKEND_COMMON) $(BACKEND)/7_eco.odb flow/finish.tcl))
 $(eval $(call backend_stamp,gds,$(BACKEND)/8_final.odb))
@@ -63,6 +63,7 @@ $(BACKEND)/7_route.odb: $(BACKEND_STAMPS)/route.sha
 # Slew, setup and hold repair on extracted wires, then the changed nets routed again
 $(BACKEND)/7_eco_grt.odb: $(BACKEND_STAMPS)/eco_timing.sha
 	mkdir -p $(BACKEND_LOGS)
+	BACKEND_INPUT=$(BACKEND)/7_route.odb $(BACKEND_OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BACKEND_LOGS)/7_eco_extract.log
 	BACKEND_INPUT=$(BACKEND)/7_route.odb $(BACKEND_OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(BACKEND_LOGS)/7_eco_timing.log
 
 # Only the nets that the repair changed are routed, in a scratch session that

@@ -15,10 +15,8 @@ set_global_routing_layer_adjustment M4-$max_routing_layer 0.2
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB*}
 
-# Parasitics
+# Parasitics, from flow/eco_extract.tcl
 # Each corner reads the SPEF for itself; read once, the fast corner's hold is off.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/7_eco_before.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/7_eco_before.spef
 }

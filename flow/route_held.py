@@ -82,23 +82,25 @@ for net in block.getNets():
     paths.begin(wire)
     path = odb.dbWirePath()
     step = odb.dbWirePathShape()
+    # The iterator hands back one shape object, refilled at every step, so
+    # each shape is copied out as plain values before the next step.
     shapes = []
     while paths.getNextPath(path):
         while paths.getNextShape(step):
-            if not outside(step.shape.xMin(), step.shape.yMin(), step.shape.xMax(), step.shape.yMax()):
-                shapes.append(step.shape)
+            shape = step.shape
+            if outside(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
+                continue
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                shapes.append((shape.getTechVia() or shape.getVia(), x, y))
+            else:
+                shapes.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
     odb.dbWire_destroy(wire)
     if not shapes:
         continue
     special = odb.dbSWire_create(net, "ROUTED")
     for shape in shapes:
-        if shape.isVia():
-            x, y = shape.getViaXY()
-            via = shape.getTechVia() or shape.getVia()
-            odb.dbSBox_create(special, via, x, y, "NONE")
-        else:
-            odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                              shape.xMax(), shape.yMax(), "NONE")
+        odb.dbSBox_create(special, *shape, "NONE")
         held_shapes += 1
 print(f"Held: {held_shapes} shapes, {time.time() - start:.0f} s", flush=True)
 
