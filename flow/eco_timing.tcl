@@ -13,7 +13,6 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.2
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-unset_dont_use {HB*}
 
 # Parasitics, from flow/eco_extract.tcl
 # Each corner reads the SPEF for itself; read once, the fast corner's hold is off.
@@ -34,6 +33,9 @@ global_route -start_incremental
 # over the 320 ps limit at SS), so slew and capacitance are repaired first.
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -repair_tns 100 -skip_pin_swap
+# Hold buffers only for hold. As repeaters on routed wires in run B7 they drove
+# 20 fF at 462 ps of slew and cost 244 ps on a subpel lane path.
+unset_dont_use {HB*}
 repair_timing -hold -hold_margin 5
 set changed {}
 foreach inst [$block getInsts] {
