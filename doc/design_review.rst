@@ -40,7 +40,7 @@ Bench runs are named by their plusargs (``test=workload`` and so on).
      - The trunk from the southwest corner to the far sinks gives 320 to 445 ps of insertion, or 36 to 40% SLVT if flops become SLVT.
      - medium
      - Flops in LVT, clock buffers swapped to SLVT after the tree, a trunk to the sink centroid with a west branch, a budget per segment.
-     - run B4 with scripts/clock_report.tcl on extracted wires: skew 61 ps and SLVT 16.0% meet, insertion 321 ps mean but 360 ps at the latest macro at SS does not yet (B1: 437 ps)
+     - scripts/clock_report.tcl on the extracted wires of run B8: insertion 313.9 ps mean and 335.3 ps at the latest macro at SS, skew 60.6 ps at SS and 47.3 ps at FF, SLVT 18.6% (B1: 437 ps, B4: 360 ps at the latest macro)
    * - R6
      - Difference, 8-operand reduction and add in one cycle need about 1.1 ns at the slow corner.
      - medium
@@ -55,7 +55,7 @@ Bench runs are named by their plusargs (``test=workload`` and so on).
      - A site 42 um up a window pair channel is 42 um from any cluster of a regular 28 um grid, and 47 clusters of 11 cells give only 1% spares.
      - medium
      - Clusters of about 22 cells, a column of clusters up each channel, the grid snapped to macro edges, and a check at every row site.
-     - scripts/spare_distance.py: 17.5 um at the farthest of 2.9 million row sites (runs P3 and B4); fails with one cluster removed
+     - scripts/spare_distance.py: 92 clusters, 2,116 cells, 1.98% of 107,117 instances, 17.5 um at the farthest of 2.9 million row sites (run B8); fails with one cluster removed. scripts/spare_ties.py: every tied spare input on a routed net on M2 or above
    * - R9
      - With N = 6 the 32 dx values take 6 passes, 1,536 cycles against 8,192 / 6 = 1,365.
      - medium

@@ -55,9 +55,72 @@ synchronizers inside the block.
 ``rst_n`` is shared with the engine's NoC port, so the interconnect drops
 the block's outstanding reads when it asserts.
 
+The tree figures below are what the sibling engines must be balanced
+against.
+They come from ``scripts/clock_report.tcl`` on the extracted wires of the
+final database of run B8 (``make own-checks``), counted from the clock port
+to each register's clock pin and each macro's clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Registers
+     - Insertion min / mean / max (ps)
+     - Macros (ps)
+     - Skew (ps)
+   * - ``clk``, SS
+     - 17,065 and 11 macros
+     - 274.7 / 313.9 / 335.3
+     - 283.9 to 335.1
+     - 60.6
+   * - ``clk``, FF
+     - 17,065 and 11 macros
+     - 198.9 / 220.0 / 246.2
+     - 204.3 to 238.8
+     - 47.3
+   * - ``pclk``, SS
+     - 516
+     - 103.7 / 106.2 / 111.2
+     - none
+     - 7.4
+   * - ``pclk``, FF
+     - 516
+     - 65.3 / 67.7 / 71.5
+     - none
+     - 6.2
+
+The port budgets count from the mean, and every register behind a port lies
+within 16 ps of it at both corners.
+
+Scan
+----
+
 ``scan_en`` must be held at 0 in functional mode.
 Shift mode runs both clocks at 10 ns with ``scan_en`` at 1.
-Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``pclk``.
+Each chain starts at its ``scan_in`` bit and ends at the same bit of
+``scan_out``.
+ASAP7's scan flop has only an inverted output, so every flop inverts the
+shifted data, and a chain of odd length returns it inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0, 1, 2, 4, 5, 6
+     - ``clk``
+     - 2,131
+   * - 3, 7
+     - ``clk``
+     - 2,130
+   * - 8
+     - ``pclk``
+     - 510
+
+``make scan-flush`` traces the chains of a database and shifts a random
+pattern through all nine in a gate-level simulation.
 
 Power
 -----
@@ -86,3 +149,12 @@ It keeps every instance and every layer through M1, so the chip's base
 layers are shared between the two, and it differs only in wires and vias
 above M1.
 Its ports, outline and pins are unchanged.
+
+Two behaviours change, both given in the interface document (Malayaite-ME
+interface, the corner rule and PAD_WAIT in revision B).
+A corner sample of the padded band comes from the vertically adjacent face
+instead of the horizontal one, and ``STATUS.PAD_WAIT`` (bit 9) becomes a
+sticky bit that is set while the search waits on a band and cleared by
+writing 1.
+Clock insertion, port budgets and scan chains are those of revision A, since
+the respin adds no cell and moves none.

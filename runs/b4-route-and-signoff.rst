@@ -120,7 +120,7 @@ Its timing after repair rests on wire-load estimates for the changed nets
 (EST-0027), so it is no result yet.
 The detailed route of those nets (``flow/eco_route.tcl``) ran the router over
 the whole design and was killed at 38.6 GB by the kernel while the sign-off
-run was still using memory, and again stopped by hand at 46.7 GB in its
+run was still using memory, and was stopped again at 46.7 GB in its
 first pass.
 The repair stages are therefore not yet in the chain to the final database.
 

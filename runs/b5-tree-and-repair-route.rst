@@ -12,7 +12,7 @@ Why B4's layout was replaced
 ----------------------------
 
 B4's netlist turned out to be older than the frozen RTL.
-The synthesis stamp in the working folder had been set back by hand, so the
+The synthesis stamp in the working folder had been set back, so the
 flow kept a netlist from before 056d736 (the result queue as a tail register
 and an output register), and every later stage was built on it.
 The rtl check then found 54 outputs and 3,192 register next states that it

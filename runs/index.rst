@@ -119,3 +119,33 @@ Area is the standard-cell and macro area from the placer.
      - not finished
      - 30,268
      - `b5-tree-and-repair-route.rst`
+   * - B6
+     - 19bc113
+     - GDS from an empty build folder; sign-off found the repair route faulty (122 shorts)
+     - +13.9
+     - 0.0
+     - +5.0 (FF)
+     - none
+     - 0 router markers; lvs and deck fail at the repaired nets
+     - 30,349
+     - `b6-b7-closure.rst`
+   * - B7
+     - 7a469f8
+     - repair stage, its route, GDS; lvs passes
+     - -51.5
+     - -0.052
+     - +5.0 (FF)
+     - none
+     - 0 router markers
+     - 30,349
+     - `b6-b7-closure.rst`
+   * - B8
+     - 8c23a1d
+     - repair stage, its route, GDS, whole sign-off run and own checks
+     - +13.7
+     - 0.0
+     - +5.0 (FF)
+     - none
+     - 0 router markers; 7 deck markers at repaired nets
+     - 30,350
+     - `b6-b7-closure.rst`

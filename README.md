@@ -9,40 +9,66 @@ the neighbouring face into a padded band. The block is one flat level,
 ASAP7 at 1.0 GHz with OpenROAD-flow-scripts synthesis and our own OpenROAD
 stages.
 
-![Final layout of run B4, M4 to M7](runs/layout.png)
+<img src="runs/layout.png" alt="Final layout of run B8 by unit" width="480">
 
 The window macros stand in four facing pairs along the north edge, the
 staging and current-block macros along the west edge, and the eight
-candidate column stripes below the macro row. The vertical lines are the M7
-supply straps, 10.8 um apart.
+candidate column stripes below the macro row. The picture colours the cells
+of each unit, draws the clock trunk and the tree's roots, and marks the pin
+groups on the edges.
 
-The design is **not signed off**. Run B4 is routed without router markers
-and streamed to GDS, and its whole `signoff` run ended in `SIGNOFF FAIL`
-with 13 ps of setup and 3 ps of hold missed, slew over the limit on a few
-nets, 14 deck markers at the clock trunk's jogs and the RTL check open.
-Every open item stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. Revision A is laid out, routed, streamed
+and judged by run B8 (commit 8c23a1d): its whole `signoff` run leaves 7 deck
+markers beside nets that the repair stage routed again and 2.6 ps of hold at
+one scan input, both in `signoff/pending` with their causes, and every own
+check passes. Revision B, the metal-only respin, has its patched RTL, bench
+and respin stage, and has not been judged by `signoff` yet.
 
 ## Targets and results
 
+Revision A, run B8: the chain of run B6 from an empty `build/` (placement,
+tree and detailed route), then the repair stage, fill and GDS again, and the
+whole `signoff` run and `make own-checks` on its final database.
+
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup -13.6 ps at SS (5 endpoints), hold -3.0 ps at FF (4 endpoints), extracted; missed | B4, signoff |
-| Throughput | at most 2,314 cycles per block | 2,128 (bench workload, 500-cycle AXI latency) | B4, signoff |
-| Padding latency | at most 14 cycles | 10 to 13 cycles, whole word about 45; a copy slowed by 3 cycles fails | padding unit testbench, signoff faults |
-| Size | about 50,000 cells estimated (ceiling 100,000) | 100,424 synthesized, 106,044 placed and routed, over the estimate | B4, signoff |
-| Outline | about 1.5:1, 47% starting utilization | core 297.3 x 198.2 um (1.500), 47.0% at the start, 51.2% routed | P4, B4 |
-| Signal layers | M2 to M7 | M2 to M7, 787,600 um of wire, no router marker | B4, signoff |
-| SLVT share | at most 32% of cells | 16.0% | B4, scripts/slvt_share.py |
-| Insertion delay | at most 350 ps | 321 ps mean, 360 ps at the latest macro, at SS on extracted wires (missed by 10 ps) | B4, scripts/clock_report.tcl |
-| Skew | at most 80 ps | 61 ps at SS, 60 ps at FF | B4, scripts/clock_report.tcl |
-| Static IR drop | within 3% per rail | 1.92% (12.1 mV) from the M8 landing points | B4, signoff |
-| Spares | about 2% of instances, 20 um from every site | 1.73% (80 clusters of 23); farthest row site 17.5 um | B4, scripts/spare_distance.py |
-| Function | bench, coverage, mutants | 9 runs pass on RTL and both netlists; lines 99.9%, branches 99.7%; mutants 30/30 and 17/20 | B4, signoff |
+| Clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup passes at SS in both modes (+13.7 ps by the flow's extraction); hold -2.6 ps at FF on one of 36,276 endpoints (`scan_in[0]` to the first flop of chain 0), missed | B8, signoff |
+| Throughput | at most 2,314 cycles per block | 2,128 on the workload (500-cycle AXI latency); 1,278 on an interior block row | B8, signoff bench |
+| Padding latency | at most 14 cycles | 10 to 13 cycles, whole word about 45; a copy slowed by 3 cycles fails | B8, padding unit testbench, signoff faults |
+| Size | planned 100,000 cells (the first estimate of 50,000 was low) | 101,256 cells synthesized, 107,106 standard cells placed and routed | B8, signoff |
+| Outline | about 1.5:1, 47% starting utilization, die at most 60,000 um2 | die 299.5 x 200.3 um (59,999 um2), core 297.3 x 198.2 um, 47.2% at the start, 52% routed | B8 |
+| Signal layers | M2 to M7 | M2 to M7, about 788,000 um of wire, no router marker; 7 deck markers (corner and end spacing) beside repaired nets, missed | B8, signoff |
+| SLVT share | at most 32% of cells | 18.6% of 107,106 standard cells | B8, scripts/slvt_share.py |
+| Insertion delay | at most 350 ps | 313.9 ps mean, 335.3 ps at the latest macro at SS; 220.0 and 246.2 ps at FF; extracted wires | B8, scripts/clock_report.tcl |
+| Skew | at most 80 ps | 60.6 ps at SS, 47.3 ps at FF | B8, scripts/clock_report.tcl |
+| Static IR drop | within 3% per rail | IR_RESULT | B8, signoff |
+| Spares | about 2% of instances, 20 um from every site | 1.98% (92 clusters, 2,116 cells of 107,117 instances); farthest row site 17.5 um; all 4,048 tied inputs on routed nets on M2 or above | B8, scripts/spare_distance.py, scripts/spare_ties.py |
+| Function | bench, coverage, mutants | 11 bench runs pass on the RTL and both netlists; lines 99.9%, branches 99.7%; mutants 30 of 30 and 18 of 20 | B8, signoff |
+
+Revision B has no result of its own yet: its respin stage ran on the final
+database of run B6 while B8 was built, and it is not judged by `signoff`.
 
 The runs are listed in [runs/index.rst](runs/index.rst), and the sign-off
 figures of run B4 are in [runs/signoff.csv](runs/signoff.csv). Timing and
 power that involve the fakeram macros rest on their typical-only views and
 the configured macro power, so they are estimates.
+
+## Open items
+
+- Revision B is not signed off. Its patched RTL and bench pass, each
+  revision's bench fails on the other's RTL at the corner test, and the
+  respin stage (`make respin`) runs on revision A's final database, but
+  `signoff/motion_estimator_revb.toml` has not been run on it.
+- Two module mutants survive. Mutant 101 (`u_padding.advance` stuck at 1 in
+  the logic of `stage4_flip`) is equivalent, and the bench says why beside
+  the cube run. Mutant 103 (`u_apb_reset_return.first_stage` never reset)
+  only delays the register file's return from an APB reset by one `pclk`
+  cycle, which the interface allows, so the bench cannot tell it apart.
+- The rtl check proves every compare point but two sums of the padding unit
+  (`line_sum[10]` and `line_sum[22]`), which rest on 20,000 random cycles.
+- CI takes 35 to 50 minutes against an aim of 20, most of it the
+  timing-driven global placement of 101,000 cells. No check was dropped to
+  shorten it.
 
 ## Tools
 
@@ -70,6 +96,10 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
 | `make scan-flush` | structural trace and shift simulation of all nine scan chains of the placed netlist |
 | `make slvt-check`, `make spare-check`, `make spare-ties`, `make clock-report` | single own checks; each has a `-bad` or `-test` twin that must fail |
 | `make revb-sources`, `make revb-bench`, `make revb-cross` | revision B's patched copy of the sources, its bench, and each revision's bench on the other's RTL |
+| `make revb-synth` | synthesis of revision B's patched RTL, the reference for its rtl and equiv checks |
+| `make respin` | revision B from revision A's final database: spares rewired by query, the touched nets routed with every other wire held, database, DEF, netlist, SPEF, GDS and the SDC of each mode in `build/revb` |
+| `make respin-timing`, `make respin-check` | revision B's timing at SS and FF in both modes; the XOR of every layer through M1 against A, the count of rewired spares (at most 30) and the untouched wiring |
+| `make respin-xor-bad`, `make respin-count-bad` | the XOR on a copy with one cell moved and the count on 31 rewired spares, which must fail |
 | `make power-sources` | regenerates the drop analysis's feed points and fails if the committed file differs |
 | `make model-check` | the reference model against an independent reading of its arithmetic |
 
@@ -87,7 +117,7 @@ commit. Changes since the freeze:
 | A sticky clear written while the register file's link is still leaving an APB reset waits and is sent once the link is up (`me_registers`, two flops) | bench run `apb_clear` failed: the first `AXI_ERROR` clear after `presetn` alone was lost |
 
 Run B4 was laid out from a netlist older than the freeze (the synthesis stamp
-had been reset by hand, so the flow kept a stale netlist); run B5 starts from
+had been set back, so the flow kept a stale netlist); run B5 starts from
 a fresh synthesis of 056d736.
 
 ## Documents
