@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include flow/backend.mk
 include eco/revb.mk
+include eco/respin.mk
 
 CONFIG := signoff/motion_estimator.toml
 JOBS ?= 4

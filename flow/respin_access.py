@@ -1,0 +1,192 @@
+# VIA12 spots on M1 pins for revision B, where a new via leaves M1 as it was
+#
+#   RESPIN_OUT=DIR openroad -python -exit flow/respin_access.py A.odb
+#
+# Run alone on A's database before the netlist change, it lists the output
+# pins of the spare gates and of the drivers of unrouted nets that can take a
+# new VIA12. flow/respin_pins.py uses it as a module.
+
+import collections
+import os
+import sys
+
+import odb
+
+
+# A wire's shapes as (via or layer, box, via origin), copied out at once
+# because the iterator reuses one shape object.
+def wire_shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    step = odb.dbWirePathShape()
+    shapes = []
+    while paths.getNextPath(path):
+        while paths.getNextShape(step):
+            shape = step.shape
+            box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+            if shape.isVia():
+                shapes.append((shape.getTechVia() or shape.getVia(), box, tuple(shape.getViaXY())))
+            else:
+                shapes.append((shape.getTechLayer(), box, None))
+    return shapes
+
+
+# A via's boxes placed at its origin, as (layer, box)
+def via_boxes(via, origin):
+    return [(box.getTechLayer(), (origin[0] + box.xMin(), origin[1] + box.yMin(),
+                                  origin[0] + box.xMax(), origin[1] + box.yMax())) for box in via.getBoxes()]
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def grow(box, dx, dy):
+    return box[0] - dx, box[1] - dy, box[2] + dx, box[3] + dy
+
+
+def pin_geometry(iterm, layer):
+    return [(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            for shape_layer, box in iterm.getGeometries() if shape_layer.getName() == layer]
+
+
+# Between design and cell coordinates for the row orientations, which are
+# their own inverses, origin at the cell's corner
+def reflect(inst, box):
+    width, height = inst.getMaster().getWidth(), inst.getMaster().getHeight()
+    x0, y0, x1, y1 = box
+    if inst.getOrient() in ("MY", "R180"):
+        x0, x1 = width - x1, width - x0
+    if inst.getOrient() in ("MX", "R180"):
+        y0, y1 = height - y1, height - y0
+    return x0, y0, x1, y1
+
+
+def to_cell(inst, box):
+    x, y = inst.getLocation()
+    return reflect(inst, (box[0] - x, box[1] - y, box[2] - x, box[3] - y))
+
+
+def to_design(inst, box):
+    x, y = inst.getLocation()
+    x0, y0, x1, y1 = reflect(inst, box)
+    return x0 + x, y0 + y, x1 + x, y1 + y
+
+
+class Shapes:
+    """M2 and V1 shapes binned by micron, to place new vias clear of them."""
+
+    def __init__(self, dbu, near=None):
+        self.dbu = dbu
+        self.near = near
+        self.bins = collections.defaultdict(list)
+
+    def record(self, layer, box):
+        if layer.getName() in ("M2", "V1"):
+            for i in range(box[0] // self.dbu, box[2] // self.dbu + 1):
+                for j in range(box[1] // self.dbu, box[3] // self.dbu + 1):
+                    if self.near is None or (i, j) in self.near:
+                        self.bins[(i, j)].append((layer.getName(), box))
+
+    def record_cell(self, inst):
+        for iterm in inst.getITerms():
+            for layer, box in iterm.getGeometries():
+                self.record(layer, (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        for box in inst.getMaster().getObstructions():
+            if box.getTechLayer():
+                self.record(box.getTechLayer(), to_design(inst, (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+
+    def record_wire(self, shapes):
+        for layer_or_via, box, origin in shapes:
+            for layer, part in via_boxes(layer_or_via, origin) if origin else [(layer_or_via, box)]:
+                self.record(layer, part)
+
+    def record_cells(self, block):
+        for inst in block.getInsts():
+            box = inst.getBBox()
+            if any((i, j) in self.near for i in range(box.xMin() // self.dbu, box.xMax() // self.dbu + 1)
+                   for j in range(box.yMin() // self.dbu, box.yMax() // self.dbu + 1)):
+                self.record_cell(inst)
+
+    # A supply via's box stands for its M2 enclosure, and for its cut too
+    # when it leaves M1.
+    def record_block(self, block):
+        tech = block.getTech()
+        for net in block.getNets():
+            for special in net.getSWires():
+                for box in special.getWires():
+                    rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                    if not box.isVia():
+                        self.record(box.getTechLayer(), rect)
+                        continue
+                    via = box.getTechVia() or box.getBlockVia()
+                    bottom = via.getBottomLayer().getName()
+                    if bottom in ("M1", "M2"):
+                        self.record(tech.findLayer("M2"), rect)
+                    if bottom == "M1":
+                        self.record(tech.findLayer("V1"), rect)
+            if net.getWire():
+                self.record_wire(wire_shapes(net.getWire()))
+
+    def clear(self, layer, box, ignore=()):
+        return not any(name == layer and overlaps(box, other) and other not in ignore
+                       for i in range(box[0] // self.dbu, box[2] // self.dbu + 1)
+                       for j in range(box[1] // self.dbu, box[3] // self.dbu + 1)
+                       for name, other in self.bins[(i, j)])
+
+    # A new VIA12 on a pin's M1 shapes: the whole enclosure (18 by 22 nm) on
+    # the pin, on an M2 track, clear of other M2 (end to end 31 nm, side by
+    # side 18 nm) and V1 (18 nm).
+    def new_spot(self, boxes, m2_tracks):
+        for x0, y0, x1, y1 in sorted(boxes, key=lambda box: box[1] - box[3]):
+            if x1 - x0 < 18 or y1 - y0 < 22:
+                continue
+            x = (x0 + x1) // 2
+            middle = (y0 + y1) // 2
+            for y in sorted((y for y in m2_tracks if y0 + 11 <= y <= y1 - 11), key=lambda y: abs(y - middle)):
+                if (self.clear("M2", grow((x - 14, y - 9, x + 14, y + 9), 31, 18))
+                        and self.clear("V1", grow((x - 9, y - 9, x + 9, y + 9), 18, 18))):
+                    return x, y
+        return None
+
+
+def main():
+    db = odb.dbDatabase.create()
+    odb.read_db(db, sys.argv[1])
+    block = db.getChip().getBlock()
+    m2_tracks = sorted(block.findTrackGrid(db.getTech().findLayer("M2")).getGridY())
+
+    # Output pins that may take a new via: spare gates' and lone drivers'
+    pins = []
+    for inst in block.getInsts():
+        if inst.getName().startswith("spare_") and not inst.getMaster().isSequential():
+            pins.extend(iterm for iterm in inst.getITerms() if iterm.isOutputSignal())
+    for net in block.getNets():
+        if net.getWire() is None and not net.isSpecial() and len(net.getITerms()) == 1:
+            pins.extend(iterm for iterm in net.getITerms() if iterm.isOutputSignal())
+
+    # Shapes within 1 um of those pins
+    dbu = block.getDbUnitsPerMicron()
+    near = {(x // dbu + i, y // dbu + j) for iterm in pins
+            for x, y in [iterm.getInst().getLocation()] for i in (-1, 0, 1, 2) for j in (-1, 0, 1)}
+    shapes = Shapes(dbu, near)
+    shapes.record_cells(block)
+    shapes.record_block(block)
+
+    reachable = 0
+    with open(f"{os.environ['RESPIN_OUT']}/respin_outputs.txt", "w") as listing:
+        for iterm in pins:
+            spot = None
+            if pin_geometry(iterm, "M2"):
+                spot = ("M2", "M2")
+            else:
+                spot = shapes.new_spot(pin_geometry(iterm, "M1"), m2_tracks)
+            if spot:
+                reachable += 1
+                print(iterm.getInst().getName(), iterm.getMTerm().getName(), *spot, file=listing)
+    print(f"Output pins that can take a new VIA12: {reachable} of {len(pins)}")
+
+
+if __name__ == "__main__":
+    main()

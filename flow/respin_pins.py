@@ -1,0 +1,145 @@
+# Scratch DEF of revision B for flow/route_held.py: every pin of a touched net
+# that has only M1 is reached through a stand-in cell on its VIA12's M2
+#
+#   RESPIN_OUT=DIR openroad -python -exit flow/respin_pins.py
+#
+# The router would place its own VIA12s, whose M1 enclosure can overhang a
+# pin's end, and M1 must stay as A drew it. So each such pin keeps A's VIA12
+# where A had one, or gets a new one whose enclosure lies on the pin. In the
+# scratch DEF the pin leaves its net, and a stand-in cell (RESPIN_VIA12_*, in
+# respin_via.lef) joins it, with the via's M2 enclosure as its only pin, which
+# the router can reach on M2 or from M3. The cut becomes an obstruction. The
+# vias go into the wires in flow/respin_final.tcl.
+
+import bisect
+import collections
+import os
+import sys
+
+import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from respin_access import Shapes, grow, pin_geometry, via_boxes  # noqa: E402
+
+out = os.environ["RESPIN_OUT"]
+database = odb.dbDatabase.create()
+odb.read_db(database, f"{out}/respin_edit.odb")
+block = database.getChip().getBlock()
+tech = database.getTech()
+dbu = block.getDbUnitsPerMicron()
+via12 = tech.findVia("VIA12")
+m2_tracks = sorted(block.findTrackGrid(tech.findLayer("M2")).getGridY())
+
+nets = [block.findNet(name) for name in open(f"{out}/respin_nets.txt").read().split()]
+spots = {tuple(int(value) for value in line.split()) for line in open(f"{out}/respin_spots.txt") if line.strip()}
+
+# Shapes near the pins
+near = {(x // dbu + i, y // dbu + j) for net in nets for iterm in net.getITerms()
+        for x, y in [iterm.getInst().getLocation()] for i in (-1, 0, 1, 2) for j in (-1, 0, 1)}
+shapes = Shapes(dbu, near)
+shapes.record_cells(block)
+shapes.record_block(block)
+for spot in spots:
+    for layer, box in via_boxes(via12, spot):
+        shapes.record(layer, box)
+
+# Pins
+# A pin with M2 shapes of its own stays connected as well, and a V1
+# obstruction over its M1 keeps the router's access on that M2.
+vias = []
+used = set()
+open_pins = []
+on_m2 = 0
+for net in nets:
+    for iterm in list(net.getITerms()):
+        boxes = pin_geometry(iterm, "M1")
+        connected = bool(pin_geometry(iterm, "M2"))
+        if connected:
+            for box in boxes:
+                odb.dbObstruction_create(block, tech.findLayer("V1"), *box)
+            on_m2 += 1
+        kept = [(x, y) for x, y in spots if any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in boxes)]
+        used.update(kept)
+        vias.extend((net, iterm, x, y, "kept", connected) for x, y in kept)
+        if not kept and not connected:
+            open_pins.append((net, iterm, boxes))
+
+lost = spots - used
+if lost:
+    sys.exit(f"PINS FAIL: VIA12 of A on no pin of a touched net: {sorted(lost)}")
+
+for net, iterm, boxes in open_pins:
+    spot = shapes.new_spot(boxes, m2_tracks)
+    if spot is None:
+        sys.exit(f"PINS FAIL: no room for a VIA12 on {iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
+    for layer, box in via_boxes(via12, spot):
+        shapes.record(layer, box)
+    vias.append((net, iterm, *spot, "new", False))
+
+# Stand-in cells
+# M3 is on-grid only, so the router reaches an M2 pin from M3 only where an M3
+# track crosses it. A via midway between two tracks gets its pin widened along
+# its M2 track to the nearer track whose side is clear, and the via path in
+# flow/respin_final.tcl then runs on M2 to the router's access point. The cell
+# is 108 nm square, so that a VIA23 on its pin lies inside it, as the router
+# requires of a cell's access.
+m3_tracks = sorted(block.findTrackGrid(tech.findLayer("M3")).getGridX())
+half = 54
+
+
+def pin_span(net, x, y):
+    index = bisect.bisect_left(m3_tracks, x)
+    nearby = sorted(m3_tracks[max(0, index - 1):index + 1], key=lambda track: abs(track - x))
+    if abs(nearby[0] - x) <= 14:
+        return 14, 14
+    for track in nearby:
+        extension = (x + 14, y - 9, track + 9, y + 9) if track > x else (track - 9, y - 9, x - 14, y + 9)
+        if shapes.clear("M2", grow(extension, 31, 18), ignore=enclosures[net]):
+            return x - min(x - 14, track - 9), max(x + 14, track + 9) - x
+    return 14, 14
+
+
+enclosures = collections.defaultdict(list)
+for net, iterm, x, y, *_ in vias:
+    enclosures[net.getName()].append((x - 14, y - 9, x + 14, y + 9))
+spans = [pin_span(via[0].getName(), via[2], via[3]) for via in vias]
+with open(f"{out}/respin_via.lef", "w") as lef:
+    lef.write('VERSION 5.8 ;\nBUSBITCHARS "[]" ;\nDIVIDERCHAR "/" ;\n')
+    for left, right in sorted(set(spans)):
+        lef.write(f"""MACRO RESPIN_VIA12_{left}_{right}
+  CLASS CORE ;
+  ORIGIN 0 0 ;
+  SIZE {2 * half / dbu:.3f} BY {2 * half / dbu:.3f} ;
+  PIN A
+    DIRECTION INOUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M2 ;
+        RECT {(half - left) / dbu:.3f} {(half - 9) / dbu:.3f} {(half + right) / dbu:.3f} {(half + 9) / dbu:.3f} ;
+    END
+  END A
+END RESPIN_VIA12_{left}_{right}
+""")
+    lef.write("END LIBRARY\n")
+odb.read_lef(database, f"{out}/respin_via.lef")
+
+# Spares and their low nets are dont_touch, which this copy drops to disconnect them.
+with open(f"{out}/respin_vias.txt", "w") as listing:
+    for number, ((net, iterm, x, y, kind, connected), (left, right)) in enumerate(zip(vias, spans)):
+        inst = iterm.getInst()
+        print(net.getName(), x, y, kind, f"{inst.getName()}/{iterm.getMTerm().getName()}", left, right, file=listing)
+        if not connected and iterm.getNet():
+            inst.setDoNotTouch(False)
+            net.setDoNotTouch(False)
+            iterm.disconnect()
+        cell = odb.dbInst_create(block, database.findMaster(f"RESPIN_VIA12_{left}_{right}"), f"respin_via_{number}")
+        cell.setLocation(x - half, y - half)
+        cell.setPlacementStatus("FIRM")
+        cell.findITerm("A").connect(net)
+        for layer, box in via_boxes(via12, (x, y)):
+            if layer.getType() == "CUT":
+                odb.dbObstruction_create(block, layer, *box)
+
+odb.write_def(block, f"{out}/respin_scratch.def")
+print(f"PINS PASS: {len(nets)} nets, {sum(via[4] == 'kept' for via in vias)} VIA12 of A kept, "
+      f"{sum(via[4] == 'new' for via in vias)} new, {on_m2} pins with M2 of their own")
