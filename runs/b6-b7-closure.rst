@@ -178,6 +178,38 @@ The scratch session's router reported no marker, so it does not judge corner
 and end spacing between its new wires and the held special wiring.
 This stays open in ``signoff/pending``.
 
+The run took 6,006 s at 12 jobs and ended in ``SIGNOFF FAIL``: 25 checks
+passed and four failed.
+It read an empty pending list, so the four are failed rather than open; each
+now has its row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - slack
+     - setup +13.7 ps at SS; hold -2.6 ps at FF on one of 36,276 endpoints, ``scan_in[0]`` to ``u_core_crossing/cfg_pending[40]`` SI
+     - sign-off launches this input at 204.1 ps (the FF arrival of a column 6 register), the flow's SDC at the mean arrival of 220.0 ps
+   * - clocks
+     - slew 82.4 ps at TT against 60 at ``u_window/g_align[1].u_align/aligned[104]``, 1 of 17,570 clock pins
+     - the flop hangs straight on the upper tree net ``clknet_2_0_0_clk_north_0_registers_net``
+   * - routing
+     - 27 rule markers (corner spacing 11 on M2, 11 on M3, 1 on M4; end of line 4 on M4)
+     - mostly beside the repaired nets, as in the drc row
+   * - drc
+     - 7 markers
+     - as above
+
+Electrical passes on every corner and mode, so the slew margin of the
+repairs before routing and the repair on extracted wires closed the 462 pins
+of B4.
+The drop analysis reads 1.64% on VDD (10.4 mV) and 2.05% on VSS (12.9 mV),
+and power is 117.0 mW on the workload.
+The figures are in ``runs/signoff.csv`` and the summary in
+``runs/b8-signoff.log``.
+
 The own checks (``make own-checks``, 1,393 s beside the sign-off run) all
 passed on B8: four-state reset, padding latency, scan flush of all nine
 chains (865 s), clock insertion and skew at SS and FF, spare distance, spare

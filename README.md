@@ -18,10 +18,13 @@ of each unit, draws the clock trunk and the tree's roots, and marks the pin
 groups on the edges.
 
 The design is **not signed off**. Revision A is laid out, routed, streamed
-and judged by run B8 (commit 8c23a1d): its whole `signoff` run leaves 7 deck
-markers beside nets that the repair stage routed again and 2.6 ps of hold at
-one scan input, both in `signoff/pending` with their causes, and every own
-check passes. Revision B, the metal-only respin, has its patched RTL, bench
+and judged by run B8 (commit 8c23a1d): its whole `signoff` run ended in
+`SIGNOFF FAIL` with 25 checks passed (rtl, equiv, lvs, electrical, ir and
+power among them) and four open: spacing markers beside nets that the repair
+stage routed again (routing, drc), 2.6 ps of hold at one scan input (slack)
+and one flop's clock slew at TT (clocks). Each stands in `signoff/pending`
+with its figure and cause; the run itself read an empty list, so it reported
+them as failed. Every own check passes. Revision B, the metal-only respin, has its patched RTL, bench
 and respin stage, and has not been judged by `signoff` yet.
 
 ## Targets and results
@@ -32,16 +35,16 @@ whole `signoff` run and `make own-checks` on its final database.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup passes at SS in both modes (+13.7 ps by the flow's extraction); hold -2.6 ps at FF on one of 36,276 endpoints (`scan_in[0]` to the first flop of chain 0), missed | B8, signoff |
+| Clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup +13.7 ps at SS; hold -2.6 ps at FF on one of 36,276 endpoints (`scan_in[0]` to the first flop of chain 0), missed; slew passes everywhere; clock slew 82.4 ps at TT on one flop against 60, missed | B8, signoff |
 | Throughput | at most 2,314 cycles per block | 2,128 on the workload (500-cycle AXI latency); 1,278 on an interior block row | B8, signoff bench |
 | Padding latency | at most 14 cycles | 10 to 13 cycles, whole word about 45; a copy slowed by 3 cycles fails | B8, padding unit testbench, signoff faults |
-| Size | planned 100,000 cells (the first estimate of 50,000 was low) | 101,256 cells synthesized, 107,106 standard cells placed and routed | B8, signoff |
+| Size | planned 100,000 cells (the first estimate of 50,000 was low) | 101,245 cells synthesized, 107,106 standard cells placed and routed (cell area 15,957 um2) | B8, signoff |
 | Outline | about 1.5:1, 47% starting utilization, die at most 60,000 um2 | die 299.5 x 200.3 um (59,999 um2), core 297.3 x 198.2 um, 47.2% at the start, 52% routed | B8 |
-| Signal layers | M2 to M7 | M2 to M7, about 788,000 um of wire, no router marker; 7 deck markers (corner and end spacing) beside repaired nets, missed | B8, signoff |
+| Signal layers | M2 to M7 | M2 to M7, 788,200 um of wire, no marker from the flow's router; the routing check finds 27 corner and end spacing markers and the deck 7, mostly beside nets that the repair stage routed again, missed | B8, signoff |
 | SLVT share | at most 32% of cells | 18.6% of 107,106 standard cells | B8, scripts/slvt_share.py |
 | Insertion delay | at most 350 ps | 313.9 ps mean, 335.3 ps at the latest macro at SS; 220.0 and 246.2 ps at FF; extracted wires | B8, scripts/clock_report.tcl |
 | Skew | at most 80 ps | 60.6 ps at SS, 47.3 ps at FF | B8, scripts/clock_report.tcl |
-| Static IR drop | within 3% per rail | IR_RESULT | B8, signoff |
+| Static IR drop | within 3% per rail | 1.64% on VDD (10.4 mV), 2.05% on VSS (12.9 mV), fed at the 196 VDD and 168 VSS M8 landing points | B8, signoff |
 | Spares | about 2% of instances, 20 um from every site | 1.98% (92 clusters, 2,116 cells of 107,117 instances); farthest row site 17.5 um; all 4,048 tied inputs on routed nets on M2 or above | B8, scripts/spare_distance.py, scripts/spare_ties.py |
 | Function | bench, coverage, mutants | 11 bench runs pass on the RTL and both netlists; lines 99.9%, branches 99.7%; mutants 30 of 30 and 18 of 20 | B8, signoff |
 
@@ -49,7 +52,8 @@ Revision B has no result of its own yet: its respin stage ran on the final
 database of run B6 while B8 was built, and it is not judged by `signoff`.
 
 The runs are listed in [runs/index.rst](runs/index.rst), and the sign-off
-figures of run B4 are in [runs/signoff.csv](runs/signoff.csv). Timing and
+figures of run B8 are in [runs/signoff.csv](runs/signoff.csv), its summary in
+[runs/b8-signoff.log](runs/b8-signoff.log). Timing and
 power that involve the fakeram macros rest on their typical-only views and
 the configured macro power, so they are estimates.
 
