@@ -48,8 +48,11 @@ whole `signoff` run and `make own-checks` on its final database.
 | Spares | about 2% of instances, 20 um from every site | 1.98% (92 clusters, 2,116 cells of 107,117 instances); farthest row site 17.5 um; all 4,048 tied inputs on routed nets on M2 or above | B8, scripts/spare_distance.py, scripts/spare_ties.py |
 | Function | bench, coverage, mutants | 11 bench runs pass on the RTL and both netlists; lines 99.9%, branches 99.7%; mutants 30 of 30 and 18 of 20 | B8, signoff |
 
-Revision B has no result of its own yet: its respin stage ran on the final
-database of run B6 while B8 was built, and it is not judged by `signoff`.
+Revision B is not judged by `signoff` yet. `make respin` on run B8's final
+database rewired 11 spare cells (the limit is 30) and 24 nets, left the XOR of
+every layer through M1 against A empty, and met setup and hold of the new
+paths at SS and FF in both modes (worst hold +18.2 ps at FF), by its own
+checks (`make respin-timing respin-check`).
 
 The runs are listed in [runs/index.rst](runs/index.rst), and the sign-off
 figures of run B8 are in [runs/signoff.csv](runs/signoff.csv), its summary in
