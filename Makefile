@@ -117,8 +117,15 @@ signoff: $(BACKEND)/8_final.gds
 	$(MAKE) own-checks 2>&1 | tee build/own_checks.log || status=1; \
 	exit $$status
 
-# Hand-off views: abstract LEF, Liberty models at SS and FF, netlist, SPEF and SDC (build/views)
-views: $(BACKEND)/8_final.odb
-	for corner in SS FF; do \
-	  VIEWS_CORNER=$$corner openroad -exit -no_init -threads 4 scripts/write_views.tcl || exit 1; \
+# Hand-off views of both revisions: abstract LEF, Liberty models at SS and FF,
+# netlist, SPEF, GDS and the SDC of each mode (build/views/reva, build/views/revb)
+VIEW_SESSIONS := SS:model FF:model SS:func SS:shift
+views: $(BACKEND)/8_final.odb $(REVB_TARGET).gds
+	for revision in reva:$(BACKEND)/8_final revb:$(REVB_TARGET); do \
+	  for session in $(VIEW_SESSIONS); do \
+	    VIEWS_DB=$${revision#*:}.odb VIEWS_SPEF=$${revision#*:}.spef VIEWS_OUT=build/views/$${revision%%:*} \
+	      VIEWS_CORNER=$${session%%:*} VIEWS_MODE=$${session#*:} \
+	      openroad -exit -no_init -threads 4 scripts/write_views.tcl || exit 1; \
+	  done; \
+	  cp $${revision#*:}.gds build/views/$${revision%%:*}/motion_estimator.gds; \
 	done

@@ -118,6 +118,10 @@ respin-check: $(REVB_TARGET).gds
 	  > $(RESPIN_LOGS)/wiring.log 2>&1 || status=1; \
 	$(call respin_verdict,$(RESPIN_LOGS)/wiring.log,^WIRING PASS); \
 	tail -1 $(RESPIN_LOGS)/wiring.log; \
+	openroad -python -exit -threads 4 flow/route_check.py $(REVB_TARGET).odb $(RESPIN_OUT)/respin_nets.txt \
+	  $(RESPIN_OUT)/route_check > $(RESPIN_LOGS)/route_check.log 2>&1 || status=1; \
+	$(call respin_verdict,$(RESPIN_LOGS)/route_check.log,^ROUTE CHECK PASS); \
+	grep '^ROUTE CHECK' $(RESPIN_LOGS)/route_check.log; \
 	exit $$status
 
 # The XOR must fail on a copy of B with one cell moved.

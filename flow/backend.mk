@@ -42,8 +42,11 @@ endef
 $(eval $(call backend_stamp,cts,$(BACKEND_COMMON) $(PLACE_ODB) flow/cts.tcl))
 $(eval $(call backend_stamp,grt,$(BACKEND_COMMON) $(BACKEND)/5_cts.odb flow/global_route.tcl))
 $(eval $(call backend_stamp,route,$(BACKEND_COMMON) $(BACKEND)/6_grt.odb flow/route.tcl))
-$(eval $(call backend_stamp,eco_timing,$(BACKEND_COMMON) $(BACKEND)/7_route.odb flow/eco_extract.tcl flow/eco_timing.tcl))
-$(eval $(call backend_stamp,eco_route,$(BACKEND)/7_eco_grt.odb flow/eco_route.tcl flow/route_held.py flow/splice_routes.py))
+ROUTE_ROUND_SCRIPTS := flow/route_rounds.sh flow/eco_route.tcl flow/route_held.py flow/splice_routes.py \
+  flow/route_check.py flow/clear_wires.tcl
+$(eval $(call backend_stamp,clock_move,$(BACKEND)/7_route.odb flow/clock_move.py $(ROUTE_ROUND_SCRIPTS)))
+$(eval $(call backend_stamp,eco_timing,$(BACKEND_COMMON) $(BACKEND)/7_clock.odb flow/eco_extract.tcl flow/eco_timing.tcl))
+$(eval $(call backend_stamp,eco_route,$(BACKEND)/7_eco_grt.odb $(ROUTE_ROUND_SCRIPTS)))
 $(eval $(call backend_stamp,final,$(BACKEND_COMMON) $(BACKEND)/7_eco.odb flow/finish.tcl))
 $(eval $(call backend_stamp,gds,$(BACKEND)/8_final.odb))
 
@@ -60,34 +63,36 @@ $(BACKEND)/7_route.odb: $(BACKEND_STAMPS)/route.sha
 	mkdir -p $(BACKEND_LOGS)
 	BACKEND_INPUT=$(BACKEND)/6_grt.odb $(BACKEND_OPENROAD) flow/route.tcl 2>&1 | tee $(BACKEND_LOGS)/7_route.log
 
-# Slew, setup and hold repair on extracted wires, then the changed nets routed again
-$(BACKEND)/7_eco_grt.odb: $(BACKEND_STAMPS)/eco_timing.sha
-	mkdir -p $(BACKEND_LOGS)
-	BACKEND_INPUT=$(BACKEND)/7_route.odb $(BACKEND_OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BACKEND_LOGS)/7_eco_extract.log
-	BACKEND_INPUT=$(BACKEND)/7_route.odb $(BACKEND_OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(BACKEND_LOGS)/7_eco_timing.log
-
-# Only the nets that the repair changed are routed, in a scratch session that
-# holds every other wire (flow/route_held.py), and their wires are then added
-# to the repaired database. With no such net the database passes through.
+# Routing of changed nets
+# Only the nets that a stage changed are routed, in rounds (flow/route_rounds.sh):
+# a scratch session that holds every other wire routes them, their wires are
+# added to the database, and the router's checker runs around them on the whole
+# database; nets in its markers are routed again in the next round.
 ECO_ROUTE_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(ASAP7)/lef/$(macro).lef)
+ROUTE_ROUNDS_ENV = ROUTE_LEFS="$(ECO_ROUTE_LEFS)" ROUTE_LAYERS=M2-M7 ROUTE_CLOCK_LAYERS=M6-M7 \
+  ROUTE_THREADS=$(BACKEND_THREADS)
+
+# Registers that hang on the tree's upper nets move onto leaf buffers.
+$(BACKEND)/7_clock.odb: $(BACKEND_STAMPS)/clock_move.sha
+	mkdir -p $(BACKEND_LOGS)
+	openroad -python -exit flow/clock_move.py $(BACKEND)/7_route.odb $(BACKEND)/7_clock_edit.odb \
+	  2>&1 | tee $(BACKEND_LOGS)/7_clock_move.log
+	grep -q '^CLOCK MOVE PASS' $(BACKEND_LOGS)/7_clock_move.log
+	$(ROUTE_ROUNDS_ENV) flow/route_rounds.sh $(BACKEND)/7_clock_edit.odb $@ $(BACKEND)/clock_rounds \
+	  2>&1 | tee $(BACKEND_LOGS)/7_clock_route.log
+
+# Slew, setup and hold repair on extracted wires, then the changed nets routed again
+$(BACKEND)/7_eco_grt.odb: $(BACKEND_STAMPS)/eco_timing.sha
+	mkdir -p $(BACKEND_LOGS)
+	BACKEND_INPUT=$(BACKEND)/7_clock.odb $(BACKEND_OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BACKEND_LOGS)/7_eco_extract.log
+	BACKEND_INPUT=$(BACKEND)/7_clock.odb $(BACKEND_OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(BACKEND_LOGS)/7_eco_timing.log
 
 $(BACKEND)/7_eco.odb: $(BACKEND_STAMPS)/eco_route.sha
 	mkdir -p $(BACKEND_LOGS)
-	BACKEND_INPUT=$(BACKEND)/7_eco_grt.odb ECO_NETS=$(BACKEND)/7_eco_nets.txt ECO_DEF=$(BACKEND)/7_eco_edit.def \
-	  openroad -exit -no_init flow/eco_route.tcl 2>&1 | tee $(BACKEND_LOGS)/7_eco_route.log
-	rm -f $(BACKEND)/7_eco_routes.def
-	if [ -s $(BACKEND)/7_eco_nets.txt ]; then \
-	  ROUTE_LEFS="$(ECO_ROUTE_LEFS)" ROUTE_LAYERS=M2-M7 ROUTE_THREADS=$(BACKEND_THREADS) \
-	    openroad -python -exit -threads $(BACKEND_THREADS) flow/route_held.py $(BACKEND)/7_eco_edit.def \
-	    $(BACKEND)/7_eco_nets.txt $(BACKEND)/7_eco_routes.def 2>&1 | tee -a $(BACKEND_LOGS)/7_eco_route.log && \
-	  openroad -python -exit flow/splice_routes.py $(BACKEND)/7_eco_grt.odb $(BACKEND)/7_eco_routes.def $@ \
-	    2>&1 | tee -a $(BACKEND_LOGS)/7_eco_route.log; \
-	else \
-	  cp $(BACKEND)/7_eco_grt.odb $@; \
-	fi
-	grep -q '^SPLICE PASS\|^Nets to route after repair: 0$$' $(BACKEND_LOGS)/7_eco_route.log
+	$(ROUTE_ROUNDS_ENV) flow/route_rounds.sh $(BACKEND)/7_eco_grt.odb $@ $(BACKEND)/eco_rounds \
+	  2>&1 | tee $(BACKEND_LOGS)/7_eco_route.log
 
 # The DEF and SPEF come from the same session as the database.
 $(BACKEND)/8_final.odb: $(BACKEND_STAMPS)/final.sha

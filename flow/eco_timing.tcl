@@ -36,6 +36,25 @@ repair_timing -setup -repair_tns 100 -skip_pin_swap
 # Hold buffers only for hold. As repeaters on routed wires in run B7 they drove
 # 20 fF at 462 ps of slew and cost 244 ps on a subpel lane path.
 unset_dont_use {HB*}
+# Inputs launch at the register nearest the mean clock arrival, and sign-off
+# picks that register in a session of one corner: at FF in run B8 it came
+# 16 ps before the flow's, so scan_in[0] missed hold by 2.6 ps at sign-off with
+# +13 ps here. For hold repair the inputs launch 20 ps early; setup keeps the
+# budgets of the SDC.
+foreach {clock prefix} {clk {axi_ cur_} pclk {apb_}} {
+  set inputs [get_ports -quiet -filter "direction == input" [lmap p $prefix { string cat $p * }]]
+  if {$clock eq "clk"} {
+    set inputs [concat $inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]]
+  } else {
+    set inputs [concat $inputs [get_ports {scan_in[8]}]]
+  }
+  # The register that the SDC chose (/opt/signoff/sdc.tcl keeps it), so that
+  # each input keeps one reference pin.
+  set chosen [array names ::clock_arrival::chosen "$clock,*"]
+  if {[llength $chosen] != 1} { error "eco_timing: [llength $chosen] reference registers recorded for $clock" }
+  set_input_delay -clock $clock -reference_pin $::clock_arrival::chosen([lindex $chosen 0]) -min -20 $inputs
+  puts "Hold repair launches [llength $inputs] inputs of $clock 20 ps early"
+}
 repair_timing -hold -hold_margin 5
 set changed {}
 foreach inst [$block getInsts] {

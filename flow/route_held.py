@@ -32,27 +32,56 @@ routed = set(open(nets_file).read().split())
 if not routed:
     sys.exit(f"ROUTE FAIL: no nets listed in {nets_file}")
 
-# Window
-# The router sees only what lies within 10 um of the listed nets' cells, since
-# it sweeps the whole window however few nets there are.
+# Windows
+# The router sees only what lies within 10 um of each listed net's cells, since
+# it sweeps the whole area that holds cells however few nets there are. Each
+# net's box grows by the margin, and boxes that overlap are merged until none
+# do, so that every routed shape has to lie inside one window.
 margin = 10 * dbu
 die = block.getDieArea()
-boxes = []
-for name in routed:
+
+
+def clip(box):
+    return odb.Rect(max(die.xMin(), box.xMin()), max(die.yMin(), box.yMin()),
+                    min(die.xMax(), box.xMax()), min(die.yMax(), box.yMax()))
+
+
+def overlap(a, b):
+    return not (a.xMax() < b.xMin() or a.xMin() > b.xMax() or a.yMax() < b.yMin() or a.yMin() > b.yMax())
+
+
+windows = []
+for name in sorted(routed):
     net = block.findNet(name)
     if net is None:
         sys.exit(f"ROUTE FAIL: net {name} is not in {edit_def}")
-    boxes += [iterm.getInst().getBBox() for iterm in net.getITerms()]
+    boxes = [iterm.getInst().getBBox() for iterm in net.getITerms()]
     boxes += [bpin.getBBox() for bterm in net.getBTerms() for bpin in bterm.getBPins()]
-window = odb.Rect(max(die.xMin(), min(box.xMin() for box in boxes) - margin),
-                  max(die.yMin(), min(box.yMin() for box in boxes) - margin),
-                  min(die.xMax(), max(box.xMax() for box in boxes) + margin),
-                  min(die.yMax(), max(box.yMax() for box in boxes) + margin))
-print(f"Window: ({window.xMin() / dbu}, {window.yMin() / dbu}) to ({window.xMax() / dbu}, {window.yMax() / dbu}) um")
+    windows.append(clip(odb.Rect(min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
+                                 max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin)))
+merged = True
+while merged:
+    merged = False
+    for i in range(len(windows)):
+        for j in range(i + 1, len(windows)):
+            if overlap(windows[i], windows[j]):
+                a, b = windows[i], windows[j]
+                windows[i] = odb.Rect(min(a.xMin(), b.xMin()), min(a.yMin(), b.yMin()),
+                                      max(a.xMax(), b.xMax()), max(a.yMax(), b.yMax()))
+                del windows[j]
+                merged = True
+                break
+        if merged:
+            break
+area = sum(window.dx() * window.dy() for window in windows) / dbu / dbu
+print(f"Windows: {len(windows)}, {area:.0f} um2 of {die.dx() * die.dy() / dbu / dbu:.0f}")
+for window in windows:
+    print(f"  ({window.xMin() / dbu}, {window.yMin() / dbu}) to ({window.xMax() / dbu}, {window.yMax() / dbu}) um")
 
 
 def outside(x_min, y_min, x_max, y_max):
-    return x_max < window.xMin() or x_min > window.xMax() or y_max < window.yMin() or y_min > window.yMax()
+    return not any(x_max >= w.xMin() and x_min <= w.xMax() and y_max >= w.yMin() and y_min <= w.yMax()
+                   for w in windows)
 
 
 # Fill holds only M1 rails under the followpins, so it goes with the cells outside.
@@ -105,7 +134,10 @@ for net in block.getNets():
 print(f"Held: {held_shapes} shapes, {time.time() - start:.0f} s", flush=True)
 
 # Route
-design.evalTclString(f"set_routing_layers -signal {os.environ['ROUTE_LAYERS']}")
+# Clock nets above the leaves keep the clock layers of the flow, where given.
+clock_layers = os.environ.get("ROUTE_CLOCK_LAYERS")
+design.evalTclString(f"set_routing_layers -signal {os.environ['ROUTE_LAYERS']}"
+                     + (f" -clock {clock_layers}" if clock_layers else ""))
 design.evalTclString("global_route -verbose")
 design.evalTclString(f"detailed_route -output_drc {out_def}.drc.rpt -droute_end_iter 16 -verbose 1")
 print(f"Routed: {time.time() - start:.0f} s", flush=True)
@@ -113,12 +145,19 @@ markers = open(f"{out_def}.drc.rpt").read().count("violation type")
 if markers:
     sys.exit(f"ROUTE FAIL: {markers} router markers left, {out_def}.drc.rpt")
 
-# Every new shape stays 2 um inside the window, clear of what this session left out.
+# Every new shape stays 2 um inside its window, clear of what this session left out.
 guard = 2 * dbu
-inner = odb.Rect(window.xMin() + (guard if window.xMin() > die.xMin() else 0),
-                 window.yMin() + (guard if window.yMin() > die.yMin() else 0),
-                 window.xMax() - (guard if window.xMax() < die.xMax() else 0),
-                 window.yMax() - (guard if window.yMax() < die.yMax() else 0))
+inner = [odb.Rect(w.xMin() + (guard if w.xMin() > die.xMin() else 0),
+                  w.yMin() + (guard if w.yMin() > die.yMin() else 0),
+                  w.xMax() - (guard if w.xMax() < die.xMax() else 0),
+                  w.yMax() - (guard if w.yMax() < die.yMax() else 0)) for w in windows]
+
+
+def inside(shape):
+    return any(shape.xMin() >= w.xMin() and shape.xMax() <= w.xMax() and shape.yMin() >= w.yMin()
+               and shape.yMax() <= w.yMax() for w in inner)
+
+
 strays = 0
 for name in sorted(routed):
     wire = block.findNet(name).getWire()
@@ -133,8 +172,7 @@ for name in sorted(routed):
     while paths.getNextPath(path):
         while paths.getNextShape(step):
             shape = step.shape
-            if (shape.xMin() < inner.xMin() or shape.xMax() > inner.xMax()
-                    or shape.yMin() < inner.yMin() or shape.yMax() > inner.yMax()):
+            if not inside(shape):
                 print(f"Outside the window: {name} at ({shape.xMin()}, {shape.yMin()})")
                 strays += 1
 if strays:
