@@ -46,7 +46,7 @@ ROUTE_ROUND_SCRIPTS := flow/route_rounds.sh flow/eco_route.tcl flow/route_held.p
   flow/route_check.py flow/clear_wires.tcl
 $(eval $(call backend_stamp,clock_move,$(BACKEND)/7_route.odb flow/clock_move.py $(ROUTE_ROUND_SCRIPTS)))
 $(eval $(call backend_stamp,eco_timing,$(BACKEND_COMMON) $(BACKEND)/7_clock.odb flow/eco_extract.tcl flow/eco_timing.tcl))
-$(eval $(call backend_stamp,eco_route,$(BACKEND)/7_eco_grt.odb $(ROUTE_ROUND_SCRIPTS)))
+$(eval $(call backend_stamp,eco_route,$(BACKEND_COMMON) $(BACKEND)/7_eco_grt.odb flow/eco_reroute.tcl))
 $(eval $(call backend_stamp,final,$(BACKEND_COMMON) $(BACKEND)/7_eco.odb flow/finish.tcl))
 $(eval $(call backend_stamp,gds,$(BACKEND)/8_final.odb))
 
@@ -64,7 +64,7 @@ $(BACKEND)/7_route.odb: $(BACKEND_STAMPS)/route.sha
 	BACKEND_INPUT=$(BACKEND)/6_grt.odb $(BACKEND_OPENROAD) flow/route.tcl 2>&1 | tee $(BACKEND_LOGS)/7_route.log
 
 # Routing of changed nets
-# Only the nets that a stage changed are routed, in rounds (flow/route_rounds.sh):
+# The clock move routes only the nets that it changed, in rounds (flow/route_rounds.sh):
 # a scratch session that holds every other wire routes them, their wires are
 # added to the database, and the router's checker runs around them on the whole
 # database; nets in its markers are routed again in the next round.
@@ -89,10 +89,12 @@ $(BACKEND)/7_eco_grt.odb: $(BACKEND_STAMPS)/eco_timing.sha
 	BACKEND_INPUT=$(BACKEND)/7_clock.odb $(BACKEND_OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BACKEND_LOGS)/7_eco_extract.log
 	BACKEND_INPUT=$(BACKEND)/7_clock.odb $(BACKEND_OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(BACKEND_LOGS)/7_eco_timing.log
 
+# The whole design is routed again (flow/eco_reroute.tcl): routing only the
+# changed nets in checked rounds did not converge in run B9.
 $(BACKEND)/7_eco.odb: $(BACKEND_STAMPS)/eco_route.sha
 	mkdir -p $(BACKEND_LOGS)
-	$(ROUTE_ROUNDS_ENV) flow/route_rounds.sh $(BACKEND)/7_eco_grt.odb $@ $(BACKEND)/eco_rounds \
-	  2>&1 | tee $(BACKEND_LOGS)/7_eco_route.log
+	BACKEND_INPUT=$(BACKEND)/7_eco_grt.odb /usr/bin/time -v -o $(BACKEND_LOGS)/7_eco_route.time \
+	  $(BACKEND_OPENROAD) flow/eco_reroute.tcl 2>&1 | tee $(BACKEND_LOGS)/7_eco_route.log
 
 # The DEF and SPEF come from the same session as the database.
 $(BACKEND)/8_final.odb: $(BACKEND_STAMPS)/final.sha
@@ -134,14 +136,14 @@ spare-ties-bad: $(BACKEND)/8_final.odb
 	openroad -python -exit tests/cases/spare_tie_cut.py $< build/tests/spare_tie_cut.odb
 	! openroad -python -exit scripts/spare_ties.py build/tests/spare_tie_cut.odb
 
-# Route check and its bad input: the first net that the repair stage routed
-# again, checked alone on the final database (must pass), then on a copy in
-# which that net has one more M3 segment laid over its nearest neighbour's M3
-# wire (tests/cases/route_check_short.py), where it must fail on a marker
-# between two objects
+# Route check and its bad input: the first net that the repair stage changed,
+# checked alone on the final database (must pass), then on a copy in which
+# that net has one more M3 segment laid over its nearest neighbour's M3 wire
+# (tests/cases/route_check_short.py), where it must fail on a marker between
+# two objects
 route-check-bad: $(BACKEND)/8_final.odb
 	mkdir -p $(BACKEND)/tests
-	awk '{ print $$1; exit }' $(BACKEND)/eco_rounds/round0.todo > $(BACKEND)/tests/route_check_net.txt
+	awk '{ print $$1; exit }' $(BACKEND)/eco_nets.txt > $(BACKEND)/tests/route_check_net.txt
 	test -s $(BACKEND)/tests/route_check_net.txt
 	openroad -python -exit -threads 4 flow/route_check.py $< $(BACKEND)/tests/route_check_net.txt \
 	  $(BACKEND)/tests/route_check_good > $(BACKEND)/tests/route_check_good.log 2>&1

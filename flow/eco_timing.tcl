@@ -55,7 +55,10 @@ foreach {clock prefix} {clk {axi_ cur_} pclk {apb_}} {
   set_input_delay -clock $clock -reference_pin $::clock_arrival::chosen([lindex $chosen 0]) -min -20 $inputs
   puts "Hold repair launches [llength $inputs] inputs of $clock 20 ps early"
 }
-repair_timing -hold -hold_margin 5
+# The whole design is routed again after this repair (flow/eco_reroute.tcl),
+# so the wires that sign-off extracts are not the ones read here: 10 ps of
+# hold margin leaves room for that.
+repair_timing -hold -hold_margin 10
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
