@@ -93,8 +93,9 @@ $(BACKEND)/7_eco_grt.odb: $(BACKEND_STAMPS)/eco_timing.sha
 # changed nets in checked rounds did not converge in run B9.
 $(BACKEND)/7_eco.odb: $(BACKEND_STAMPS)/eco_route.sha
 	mkdir -p $(BACKEND_LOGS)
-	BACKEND_INPUT=$(BACKEND)/7_eco_grt.odb /usr/bin/time -v -o $(BACKEND_LOGS)/7_eco_route.time \
-	  $(BACKEND_OPENROAD) flow/eco_reroute.tcl 2>&1 | tee $(BACKEND_LOGS)/7_eco_route.log
+	BACKEND_INPUT=$(BACKEND)/7_eco_grt.odb NUM_CORES=$(BACKEND_THREADS) BACKEND_BUILD=$(BACKEND) \
+	  /usr/bin/time -v -o $(BACKEND_LOGS)/7_eco_route.time openroad -exit -no_init -threads $(BACKEND_THREADS) \
+	  flow/eco_reroute.tcl 2>&1 | tee $(BACKEND_LOGS)/7_eco_route.log
 
 # The DEF and SPEF come from the same session as the database.
 $(BACKEND)/8_final.odb: $(BACKEND_STAMPS)/final.sha
