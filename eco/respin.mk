@@ -12,9 +12,14 @@ RESPIN_OUT  := $(REVB_BUILD)/respin
 RESPIN_LOGS := $(RESPIN_OUT)/logs
 RESPIN_ENV  := RESPIN_OUT=$(RESPIN_OUT) RESPIN_TARGET=$(REVB_TARGET) RESPIN_THREADS=$(RESPIN_THREADS)
 RESPIN_SCRIPTS := flow/respin_access.py flow/respin_b.tcl flow/respin_pins.py flow/route_held.py \
-  flow/splice_routes.py flow/respin_final.tcl
+  flow/splice_routes.py flow/respin_final.tcl flow/route_check.py
 RESPIN_MODES := func shift
 RESPIN_STAGES := access netlist pins route splice final gds $(addprefix sdc_,$(RESPIN_MODES))
+# Rounds of the route: A's nets that the route check finds in a marker beside a
+# new wire (flow/route_check.py) lose their wires and are routed again with the
+# touched nets in the next round, from A's database each time.
+RESPIN_ROUNDS := 0 1 2 3
+RESPIN_REROUTE := $(RESPIN_OUT)/respin_reroute.txt
 
 # $(call respin_timed,NAME) runs a command under /usr/bin/time, with its figures in RESPIN_LOGS.
 respin_timed = /usr/bin/time -v -o $(RESPIN_LOGS)/$(1).time
@@ -60,18 +65,36 @@ $(REVB_TARGET).odb: $(REVA_STAMP) $(RESPIN_SCRIPTS)
 	mkdir -p $(RESPIN_LOGS)
 	$(RESPIN_ENV) $(call respin_timed,access) openroad -python -exit flow/respin_access.py $(REVA_ODB) \
 	  2>&1 | tee $(RESPIN_LOGS)/access.log
-	$(RESPIN_ENV) REVA_ODB=$(REVA_ODB) $(call respin_timed,netlist) \
-	  openroad -exit -no_init -threads $(RESPIN_THREADS) flow/respin_b.tcl 2>&1 | tee $(RESPIN_LOGS)/netlist.log
-	$(RESPIN_ENV) $(call respin_timed,pins) openroad -python -exit flow/respin_pins.py 2>&1 | tee $(RESPIN_LOGS)/pins.log
-	ROUTE_LEFS="$(ECO_ROUTE_LEFS) $(RESPIN_OUT)/respin_via.lef" ROUTE_LAYERS=M2-M7 ROUTE_THREADS=$(RESPIN_THREADS) \
-	  $(call respin_timed,route) openroad -python -exit -threads $(RESPIN_THREADS) flow/route_held.py $(RESPIN_OUT)/respin_scratch.def \
-	  $(RESPIN_OUT)/respin_nets.txt $(RESPIN_OUT)/respin_routes.def 2>&1 | tee $(RESPIN_LOGS)/route.log
-	$(call respin_timed,splice) openroad -python -exit flow/splice_routes.py $(RESPIN_OUT)/respin_edit.odb \
-	  $(RESPIN_OUT)/respin_routes.def $(RESPIN_OUT)/respin_spliced.odb 2>&1 | tee $(RESPIN_LOGS)/splice.log
-	grep -q '^ROUTE PASS' $(RESPIN_LOGS)/route.log
-	grep -q '^SPLICE PASS' $(RESPIN_LOGS)/splice.log
-	$(RESPIN_ENV) $(call respin_timed,final) \
-	  openroad -exit -no_init -threads $(RESPIN_THREADS) flow/respin_final.tcl 2>&1 | tee $(RESPIN_LOGS)/final.log
+	: > $(RESPIN_REROUTE)
+	for round in $(RESPIN_ROUNDS); do \
+	  echo "== Respin round $$round, $$(wc -l < $(RESPIN_REROUTE)) nets of A routed again"; \
+	  $(RESPIN_ENV) REVA_ODB=$(REVA_ODB) RESPIN_REROUTE=$(RESPIN_REROUTE) $(call respin_timed,netlist) \
+	    openroad -exit -no_init -threads $(RESPIN_THREADS) flow/respin_b.tcl 2>&1 | tee $(RESPIN_LOGS)/netlist.log || exit 1; \
+	  $(RESPIN_ENV) $(call respin_timed,pins) openroad -python -exit flow/respin_pins.py 2>&1 | tee $(RESPIN_LOGS)/pins.log || exit 1; \
+	  ROUTE_LEFS="$(ECO_ROUTE_LEFS) $(RESPIN_OUT)/respin_via.lef" ROUTE_LAYERS=M2-M7 ROUTE_CLOCK_LAYERS=M6-M7 \
+	    ROUTE_THREADS=$(RESPIN_THREADS) $(call respin_timed,route) openroad -python -exit -threads $(RESPIN_THREADS) \
+	    flow/route_held.py $(RESPIN_OUT)/respin_scratch.def $(RESPIN_OUT)/respin_nets.txt $(RESPIN_OUT)/respin_routes.def \
+	    2>&1 | tee $(RESPIN_LOGS)/route.log || exit 1; \
+	  grep -q '^ROUTE PASS' $(RESPIN_LOGS)/route.log || exit 1; \
+	  $(call respin_timed,splice) openroad -python -exit flow/splice_routes.py $(RESPIN_OUT)/respin_edit.odb \
+	    $(RESPIN_OUT)/respin_routes.def $(RESPIN_OUT)/respin_spliced.odb 2>&1 | tee $(RESPIN_LOGS)/splice.log || exit 1; \
+	  grep -q '^SPLICE PASS' $(RESPIN_LOGS)/splice.log || exit 1; \
+	  $(RESPIN_ENV) $(call respin_timed,final) \
+	    openroad -exit -no_init -threads $(RESPIN_THREADS) flow/respin_final.tcl 2>&1 | tee $(RESPIN_LOGS)/final.log || exit 1; \
+	  ROUTE_CHECK_PARTS=2 $(call respin_timed,check_$$round) openroad -python -exit -threads $(RESPIN_THREADS) \
+	    flow/route_check.py $@ $(RESPIN_OUT)/respin_nets.txt $(RESPIN_OUT)/round$$round.check \
+	    > $(RESPIN_LOGS)/check_$$round.log 2>&1; \
+	  grep '^ROUTE CHECK' $(RESPIN_LOGS)/check_$$round.log; \
+	  if grep -q '^ROUTE CHECK PASS' $(RESPIN_LOGS)/check_$$round.log; then \
+	    echo "RESPIN ROUNDS PASS: round $$round checked clean"; exit 0; \
+	  fi; \
+	  grep -q '^ROUTE CHECK FAIL: [1-9][0-9]* markers between two objects' $(RESPIN_LOGS)/check_$$round.log || exit 1; \
+	  grep -vxF -f $(RESPIN_OUT)/respin_nets.txt $(RESPIN_OUT)/round$$round.check.nets \
+	    | sort -u - $(RESPIN_REROUTE) > $(RESPIN_REROUTE).next || true; \
+	  cmp -s $(RESPIN_REROUTE) $(RESPIN_REROUTE).next && { echo "RESPIN ROUNDS FAIL: no new net of A to route again"; exit 1; }; \
+	  mv $(RESPIN_REROUTE).next $(RESPIN_REROUTE); \
+	done; \
+	echo "RESPIN ROUNDS FAIL: markers left after the last round"; rm -f $@; exit 1
 
 # GDS, streamed as flow/backend.mk streams A's, with the .lyt written for this folder
 $(REVB_TARGET).gds: $(REVB_TARGET).odb
@@ -114,7 +137,7 @@ respin-check: $(REVB_TARGET).gds
 	  > $(RESPIN_LOGS)/spare_count.log 2>&1 || status=1; \
 	$(call respin_verdict,$(RESPIN_LOGS)/spare_count.log,^SPARE REWIRE PASS); \
 	tail -1 $(RESPIN_LOGS)/spare_count.log; \
-	python3 scripts/def_wiring_diff.py $(REVA_DEF) $(REVB_TARGET).def $(RESPIN_OUT)/respin_rewired.txt \
+	python3 scripts/def_wiring_diff.py $(REVA_DEF) $(REVB_TARGET).def $(RESPIN_OUT)/respin_rewired.txt $(RESPIN_REROUTE) \
 	  > $(RESPIN_LOGS)/wiring.log 2>&1 || status=1; \
 	$(call respin_verdict,$(RESPIN_LOGS)/wiring.log,^WIRING PASS); \
 	tail -1 $(RESPIN_LOGS)/wiring.log; \

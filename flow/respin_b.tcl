@@ -319,6 +319,22 @@ proc via_stub {net} {
   error "[$net getName]: no M2 wire leaves the VIA12 of its last pin"
 }
 
+# Nets routed again without a change of connection: A's nets that the route
+# check of an earlier round (eco/respin.mk) found in a marker beside a new
+# wire. They are touched like the rest, so they lose their wires here.
+set rerouted {}
+if {[info exists ::env(RESPIN_REROUTE)] && [file exists $::env(RESPIN_REROUTE)]} {
+  set file [open $::env(RESPIN_REROUTE)]
+  foreach name [regexp -all -inline {\S+} [read $file]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "respin: net $name, to be routed again, is not in A's database" }
+    lappend touched $net
+    lappend rerouted $name
+  }
+  close $file
+}
+puts "Nets routed again without a change of connection: [llength $rerouted]"
+
 set tech [ord::get_db_tech]
 set nets {}
 set spots {}
@@ -338,7 +354,8 @@ foreach net [lsort -unique $touched] {
 }
 puts "Nets to route again: [llength $nets]"
 puts "VIA12 spots of A on them: [llength $spots]"
-foreach {name lines} [list nets $nets spots [lmap point $spots { join $point }] rewired [lmap change $rewired { join $change }]] {
+foreach {name lines} [list nets $nets spots [lmap point $spots { join $point }] rewired [lmap change $rewired { join $change }] \
+                        rerouted $rerouted] {
   set file [open $out/respin_$name.txt w]
   puts $file [join $lines \n]
   close $file

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # Wiring of a metal-only revision's DEF against its base's
 #
-#   scripts/def_wiring_diff.py A.def B.def REWIRED
+#   scripts/def_wiring_diff.py A.def B.def REWIRED [REROUTED]
 #
 # REWIRED is the respin's list of rewired pins (instance, master, pin, net in A,
-# net in B). Every section but NETS must be identical, and so must every net
-# that the list does not name, connections and wiring alike.
+# net in B); REROUTED, where given, lists nets routed again without a change of
+# connection. Every section but NETS must be identical, and so must every net
+# that the lists do not name, connections and wiring alike.
 
 import hashlib
 import re
@@ -51,6 +52,8 @@ for line in open(rewired):
     fields = line.split()
     if fields:
         touched.update(name for name in fields[3:5] if name != "-")
+if len(sys.argv) > 4:
+    touched.update(open(sys.argv[4]).read().split())
 
 sections_a, nets_a = sections(reva)
 sections_b, nets_b = sections(revb)
