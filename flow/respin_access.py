@@ -135,9 +135,25 @@ class Shapes:
                        for j in range(box[1] // self.dbu, box[3] // self.dbu + 1)
                        for name, other in self.bins[(i, j)])
 
+    # Corner to corner: M2 shapes that overlap the box in neither x nor y must
+    # stand 20 nm off in x or in y (the technology's M2 corner spacing), so a
+    # shape on the next track, 18 nm away, needs 20 nm along the track.
+    def corner_clear(self, box, ignore=()):
+        reach = 20
+        for i in range((box[0] - reach) // self.dbu, (box[2] + reach) // self.dbu + 1):
+            for j in range((box[1] - reach) // self.dbu, (box[3] + reach) // self.dbu + 1):
+                for name, other in self.bins[(i, j)]:
+                    if name != "M2" or other in ignore:
+                        continue
+                    gap_x = max(other[0] - box[2], box[0] - other[2])
+                    gap_y = max(other[1] - box[3], box[1] - other[3])
+                    if gap_x > 0 and gap_y > 0 and max(gap_x, gap_y) < reach:
+                        return False
+        return True
+
     # A new VIA12 on a pin's M1 shapes: the whole enclosure (18 by 22 nm) on
     # the pin, on an M2 track, clear of other M2 (end to end 31 nm, side by
-    # side 18 nm) and V1 (18 nm).
+    # side 18 nm, corner to corner 20 nm) and V1 (18 nm).
     def new_spot(self, boxes, m2_tracks):
         for x0, y0, x1, y1 in sorted(boxes, key=lambda box: box[1] - box[3]):
             if x1 - x0 < 18 or y1 - y0 < 22:
@@ -146,6 +162,7 @@ class Shapes:
             middle = (y0 + y1) // 2
             for y in sorted((y for y in m2_tracks if y0 + 11 <= y <= y1 - 11), key=lambda y: abs(y - middle)):
                 if (self.clear("M2", grow((x - 14, y - 9, x + 14, y + 9), 31, 18))
+                        and self.corner_clear((x - 14, y - 9, x + 14, y + 9))
                         and self.clear("V1", grow((x - 9, y - 9, x + 9, y + 9), 18, 18))):
                     return x, y
         return None

@@ -79,7 +79,9 @@ for net, iterm, boxes in open_pins:
 # Stand-in cells
 # M3 is on-grid only, so the router reaches an M2 pin from M3 only where an M3
 # track crosses it. A via midway between two tracks gets its pin widened along
-# its M2 track to the nearer track whose side is clear, and the via path in
+# its M2 track to the nearer track whose side is clear, corners too (the
+# stand-in pins are fixed shapes to the router, which checks no rule between
+# two of them: run B10's first respin rounds left such pairs), and the via path in
 # flow/respin_final.tcl then runs on M2 to the router's access point. The cell
 # is 108 nm square, so that a VIA23 on its pin lies inside it, as the router
 # requires of a cell's access.
@@ -94,7 +96,10 @@ def pin_span(net, x, y):
         return 14, 14
     for track in nearby:
         extension = (x + 14, y - 9, track + 9, y + 9) if track > x else (track - 9, y - 9, x - 14, y + 9)
-        if shapes.clear("M2", grow(extension, 31, 18), ignore=enclosures[net]):
+        if (shapes.clear("M2", grow(extension, 31, 18), ignore=enclosures[net])
+                and shapes.corner_clear(extension, ignore=enclosures[net])):
+            # Later pins keep their spacing to this one's M2 as well.
+            shapes.record(tech.findLayer("M2"), extension)
             return x - min(x - 14, track - 9), max(x + 14, track + 9) - x
     return 14, 14
 
