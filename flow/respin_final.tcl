@@ -73,6 +73,13 @@ foreach line $lines {
   $encoder addPoint $x $y
   $encoder addTechVia $via12
   if {[lindex $end 0] != $x} { $encoder addPoint {*}$end }
+  # The whole stand-in pin on M2, which flow/respin_pins.py chose clear of
+  # other M2, corners included
+  if {$left > 14 || $right > 14} {
+    $encoder newPath [$tech findLayer M2] ROUTED
+    $encoder addPoint [expr {$x - $left + 9}] $y
+    $encoder addPoint [expr {$x + $right - 9}] $y
+  }
   $encoder end
 }
 if {$missed} { error "$missed VIA12s not joined to their nets" }

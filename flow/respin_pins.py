@@ -81,10 +81,11 @@ for net, iterm, boxes in open_pins:
 # track crosses it. A via midway between two tracks gets its pin widened along
 # its M2 track to the nearer track whose side is clear, corners too (the
 # stand-in pins are fixed shapes to the router, which checks no rule between
-# two of them: run B10's first respin rounds left such pairs), and the via path in
-# flow/respin_final.tcl then runs on M2 to the router's access point. The cell
-# is 108 nm square, so that a VIA23 on its pin lies inside it, as the router
-# requires of a cell's access.
+# two of them: run B10's first respin rounds left such pairs), and
+# flow/respin_final.tcl draws the whole pin on M2 besides the via path to the
+# router's access point. The cell is 108 nm square at least, and its pin's
+# length where longer, so that a VIA23 on its pin lies inside it, as the
+# router requires of a cell's access.
 m3_tracks = sorted(block.findTrackGrid(tech.findLayer("M3")).getGridX())
 half = 54
 
@@ -92,15 +93,25 @@ half = 54
 def pin_span(net, x, y):
     index = bisect.bisect_left(m3_tracks, x)
     nearby = sorted(m3_tracks[max(0, index - 1):index + 1], key=lambda track: abs(track - x))
-    if abs(nearby[0] - x) <= 14:
-        return 14, 14
+    # Spans to try, shortest first: the enclosure alone where an M3 track
+    # crosses it, then to each nearby track, then up to 36 nm past it, since a
+    # pin end that runs past a diagonal neighbour's corner meets it side by
+    # side instead of corner to corner.
+    spans = [(14, 14)] if abs(nearby[0] - x) <= 14 else []
     for track in nearby:
-        extension = (x + 14, y - 9, track + 9, y + 9) if track > x else (track - 9, y - 9, x - 14, y + 9)
-        if (shapes.clear("M2", grow(extension, 31, 18), ignore=enclosures[net])
-                and shapes.corner_clear(extension, ignore=enclosures[net])):
-            # Later pins keep their spacing to this one's M2 as well.
-            shapes.record(tech.findLayer("M2"), extension)
-            return x - min(x - 14, track - 9), max(x + 14, track + 9) - x
+        for more in range(0, 45, 9):
+            if track > x:
+                spans.append((14, max(14, track + 9 + more - x)))
+            else:
+                spans.append((max(14, x - (track - 9 - more)), 14))
+    for left, right in spans:
+        box = (x - left, y - 9, x + right, y + 9)
+        if (shapes.clear("M2", grow(box, 31, 18), ignore=enclosures[net])
+                and shapes.corner_clear(box, ignore=enclosures[net])):
+            # Later pins keep their spacing to this one's M2 as well, and
+            # flow/respin_final.tcl draws the whole span.
+            shapes.record(tech.findLayer("M2"), box)
+            return left, right
     return 14, 14
 
 
@@ -111,16 +122,17 @@ spans = [pin_span(via[0].getName(), via[2], via[3]) for via in vias]
 with open(f"{out}/respin_via.lef", "w") as lef:
     lef.write('VERSION 5.8 ;\nBUSBITCHARS "[]" ;\nDIVIDERCHAR "/" ;\n')
     for left, right in sorted(set(spans)):
+        size = max(half, left, right)
         lef.write(f"""MACRO RESPIN_VIA12_{left}_{right}
   CLASS CORE ;
   ORIGIN 0 0 ;
-  SIZE {2 * half / dbu:.3f} BY {2 * half / dbu:.3f} ;
+  SIZE {2 * size / dbu:.3f} BY {2 * size / dbu:.3f} ;
   PIN A
     DIRECTION INOUT ;
     USE SIGNAL ;
     PORT
       LAYER M2 ;
-        RECT {(half - left) / dbu:.3f} {(half - 9) / dbu:.3f} {(half + right) / dbu:.3f} {(half + 9) / dbu:.3f} ;
+        RECT {(size - left) / dbu:.3f} {(size - 9) / dbu:.3f} {(size + right) / dbu:.3f} {(size + 9) / dbu:.3f} ;
     END
   END A
 END RESPIN_VIA12_{left}_{right}
@@ -138,7 +150,8 @@ with open(f"{out}/respin_vias.txt", "w") as listing:
             net.setDoNotTouch(False)
             iterm.disconnect()
         cell = odb.dbInst_create(block, database.findMaster(f"RESPIN_VIA12_{left}_{right}"), f"respin_via_{number}")
-        cell.setLocation(x - half, y - half)
+        size = max(half, left, right)
+        cell.setLocation(x - size, y - size)
         cell.setPlacementStatus("FIRM")
         cell.findITerm("A").connect(net)
         for layer, box in via_boxes(via12, (x, y)):
