@@ -106,7 +106,9 @@ def pin_span(net, x, y):
                 spans.append((max(14, x - (track - 9 - more)), 14))
     for left, right in spans:
         box = (x - left, y - 9, x + right, y + 9)
-        if (shapes.clear("M2", grow(box, 31, 18), ignore=enclosures[net])
+        # End to end more than 31 nm: the line end's keep-out reaches 31 nm
+        # ahead and counts a shape that touches its edge (run B10).
+        if (shapes.clear("M2", grow(box, 32, 18), ignore=enclosures[net])
                 and shapes.corner_clear(box, ignore=enclosures[net])):
             # Later pins keep their spacing to this one's M2 as well, and
             # flow/respin_final.tcl draws the whole span.

@@ -121,7 +121,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
 | `make padding-test` | padding unit latency testbench |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow` |
 | `make cts`, `make grt`, `make route` | clock tree, global and detailed routing into `build/backend` |
-| `make eco` | slew, setup and hold repair on extracted wires, then the route of the changed nets alone, with every other wire held |
+| `make eco` | slew, setup and hold repair on extracted wires, then a new global route and detailed route of the whole design (`flow/eco_reroute.tcl`) |
 | `make final`, `make gds` | fill, final database, DEF and SPEF, then the GDS through KLayout with the platform's layer table |
 | `make layout-picture` | the final database by unit, and its placement density, as PNG |
 | `make signoff` | everything from a clean checkout for both revisions: A's flow to GDS, the whole `signoff` run of A (recorded in `runs/signoff.csv`) and its own checks, B's synthesis and respin, the whole `signoff` run of B and its own checks, the layout picture and the hand-off views; ends in `MAKE SIGNOFF PASS` only when both runs end in `SIGNOFF PASS` and every own check passes; hours, outside CI |
@@ -133,7 +133,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
 | `make route-check-bad` | the router's checker around one repaired net of the final database (must pass) and around the same net with an M3 segment laid over its neighbour (must fail) |
 | `make revb-sources`, `make revb-bench`, `make revb-cross` | revision B's patched copy of the sources, its bench, and each revision's bench on the other's RTL |
 | `make revb-synth` | synthesis of revision B's patched RTL, the reference for its rtl and equiv checks |
-| `make respin` | revision B from revision A's final database: spares rewired by query, the touched nets routed with every other wire held, database, DEF, netlist, SPEF, GDS and the SDC of each mode in `build/revb` |
+| `make respin` | revision B from revision A's final database: spares rewired by query, the touched nets routed with every other wire held, in rounds checked by the router's checker (A's nets in a marker beside a new wire are routed again in the next round), database, DEF, netlist, SPEF, GDS and the SDC of each mode in `build/revb` |
 | `make respin-timing`, `make respin-check` | revision B's timing at SS and FF in both modes; the XOR of every layer through M1 against A, the count of rewired spares (at most 30) and the untouched wiring |
 | `make respin-xor-bad`, `make respin-count-bad` | the XOR on a copy with one cell moved and the count on 31 rewired spares, which must fail |
 | `make revb-own-checks` | revision B's own checks: timing of the new paths, the XOR, spare count, wiring and route checks, both bad inputs, and each revision's bench on the other's RTL |
