@@ -22,12 +22,13 @@ BACKEND_OPENROAD := NUM_CORES=$(BACKEND_THREADS) BACKEND_BUILD=$(BACKEND) \
 
 BACKEND_COMMON := flow/settings.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: cts grt route eco final gds layout-picture spare-ties spare-ties-bad route-check-bad clock-report clock-report-test FORCE
+.PHONY: cts grt route eco slew final gds layout-picture spare-ties spare-ties-bad route-check-bad clock-report clock-report-test FORCE
 
 cts: $(BACKEND)/5_cts.odb
 grt: $(BACKEND)/6_grt.odb
 route: $(BACKEND)/7_route.odb
 eco: $(BACKEND)/7_eco.odb
+slew: $(BACKEND)/7_slew.odb
 final: $(BACKEND)/8_final.odb
 gds: $(BACKEND)/8_final.gds
 
@@ -47,7 +48,8 @@ ROUTE_ROUND_SCRIPTS := flow/route_rounds.sh flow/eco_route.tcl flow/route_held.p
 $(eval $(call backend_stamp,clock_move,$(BACKEND)/7_route.odb flow/clock_move.py $(ROUTE_ROUND_SCRIPTS)))
 $(eval $(call backend_stamp,eco_timing,$(BACKEND_COMMON) $(BACKEND)/7_clock.odb flow/eco_extract.tcl flow/eco_timing.tcl))
 $(eval $(call backend_stamp,eco_route,$(BACKEND_COMMON) $(BACKEND)/7_eco_grt.odb flow/eco_reroute.tcl))
-$(eval $(call backend_stamp,final,$(BACKEND_COMMON) $(BACKEND)/7_eco.odb flow/finish.tcl))
+$(eval $(call backend_stamp,slew,$(BACKEND_COMMON) $(BACKEND)/7_eco.odb flow/eco_slew.tcl))
+$(eval $(call backend_stamp,final,$(BACKEND_COMMON) $(BACKEND)/7_slew.odb flow/finish.tcl))
 $(eval $(call backend_stamp,gds,$(BACKEND)/8_final.odb))
 
 # Stages
@@ -97,10 +99,19 @@ $(BACKEND)/7_eco.odb: $(BACKEND_STAMPS)/eco_route.sha
 	  /usr/bin/time -v -o $(BACKEND_LOGS)/7_eco_route.time openroad -exit -no_init -threads $(BACKEND_THREADS) \
 	  flow/eco_reroute.tcl 2>&1 | tee $(BACKEND_LOGS)/7_eco_route.log
 
+# Drivers of pins near the slew limit take their cell's SLVT flavour, whose
+# outline and pins are the same, so no wire changes (flow/eco_slew.tcl).
+$(BACKEND)/7_slew.odb: $(BACKEND_STAMPS)/slew.sha
+	mkdir -p $(BACKEND_LOGS)
+	SLEW_STEP=extract BACKEND_INPUT=$(BACKEND)/7_eco.odb $(BACKEND_OPENROAD) flow/eco_slew.tcl \
+	  2>&1 | tee $(BACKEND_LOGS)/7_slew_extract.log
+	SLEW_STEP=swap BACKEND_INPUT=$(BACKEND)/7_eco.odb $(BACKEND_OPENROAD) flow/eco_slew.tcl \
+	  2>&1 | tee $(BACKEND_LOGS)/7_slew.log
+
 # The DEF and SPEF come from the same session as the database.
 $(BACKEND)/8_final.odb: $(BACKEND_STAMPS)/final.sha
 	mkdir -p $(BACKEND_LOGS)
-	BACKEND_INPUT=$(BACKEND)/7_eco.odb $(BACKEND_OPENROAD) flow/finish.tcl 2>&1 | tee $(BACKEND_LOGS)/8_final.log
+	BACKEND_INPUT=$(BACKEND)/7_slew.odb $(BACKEND_OPENROAD) flow/finish.tcl 2>&1 | tee $(BACKEND_LOGS)/8_final.log
 
 # GDS
 # The .lyt names its LEFs relative to the DEF's folder, so it is written for
