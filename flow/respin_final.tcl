@@ -41,14 +41,15 @@ set lines [split [string trim [read $file]] \n]
 close $file
 set points {}
 foreach line $lines {
-  set name [lindex $line 0]
+  set name [lindex [split $line] 0]
   set net [$block findNet $name]
+  if {$net eq "NULL"} { error "respin_final: net $name of respin_vias.txt is not in the database" }
   if {![dict exists $points $name] && [$net getWire] ne "NULL"} { dict set points $name [m2_points $net] }
 }
 set encoder [odb::dbWireEncoder]
 set missed 0
 foreach line $lines {
-  lassign $line name x y kind pin left right
+  lassign [split $line] name x y kind pin left right
   set net [$block findNet $name]
   if {![dict exists $points $name]} {
     puts "Not routed: $name"
