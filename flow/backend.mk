@@ -41,14 +41,15 @@ $(BACKEND_STAMPS)/$(1).sha: $(2) FORCE
 endef
 
 $(eval $(call backend_stamp,cts,$(BACKEND_COMMON) $(PLACE_ODB) flow/cts.tcl))
-$(eval $(call backend_stamp,grt,$(BACKEND_COMMON) $(BACKEND)/5_cts.odb flow/global_route.tcl))
+$(eval $(call backend_stamp,grt,$(BACKEND_COMMON) $(BACKEND)/5_cts.odb flow/global_route.tcl flow/hold_inputs.tcl))
 $(eval $(call backend_stamp,route,$(BACKEND_COMMON) $(BACKEND)/6_grt.odb flow/route.tcl))
 ROUTE_ROUND_SCRIPTS := flow/route_rounds.sh flow/eco_route.tcl flow/route_held.py flow/splice_routes.py \
   flow/route_check.py flow/clear_wires.tcl
 $(eval $(call backend_stamp,clock_move,$(BACKEND)/7_route.odb flow/clock_move.py $(ROUTE_ROUND_SCRIPTS)))
-$(eval $(call backend_stamp,eco_timing,$(BACKEND_COMMON) $(BACKEND)/7_clock.odb flow/eco_extract.tcl flow/eco_timing.tcl))
+$(eval $(call backend_stamp,eco_timing,$(BACKEND_COMMON) $(BACKEND)/7_clock.odb flow/eco_extract.tcl flow/eco_timing.tcl \
+  flow/hold_inputs.tcl flow/slew_swap.tcl))
 $(eval $(call backend_stamp,eco_route,$(BACKEND_COMMON) $(BACKEND)/7_eco_grt.odb flow/eco_reroute.tcl))
-$(eval $(call backend_stamp,slew,$(BACKEND_COMMON) $(BACKEND)/7_eco.odb flow/eco_slew.tcl))
+$(eval $(call backend_stamp,slew,$(BACKEND_COMMON) $(BACKEND)/7_eco.odb flow/eco_slew.tcl flow/slew_swap.tcl))
 $(eval $(call backend_stamp,final,$(BACKEND_COMMON) $(BACKEND)/7_slew.odb flow/finish.tcl))
 $(eval $(call backend_stamp,gds,$(BACKEND)/8_final.odb))
 
@@ -148,14 +149,18 @@ spare-ties-bad: $(BACKEND)/8_final.odb
 	openroad -python -exit tests/cases/spare_tie_cut.py $< build/tests/spare_tie_cut.odb
 	! openroad -python -exit scripts/spare_ties.py build/tests/spare_tie_cut.odb
 
-# Route check and its bad input: the first net that the repair stage changed,
+# Route check and its bad input: the first net that the repair stage changed
+# (or ROUTE_CHECK_FALLBACK),
 # checked alone on the final database (must pass), then on a copy in which
 # that net has one more M3 segment laid over its nearest neighbour's M3 wire
 # (tests/cases/route_check_short.py), where it must fail on a marker between
 # two objects
+# Where the repair stage changed nothing, the net is an input port's net.
+ROUTE_CHECK_FALLBACK := apb_paddr[2]
 route-check-bad: $(BACKEND)/8_final.odb
 	mkdir -p $(BACKEND)/tests
-	awk '{ print $$1; exit }' $(BACKEND)/eco_nets.txt > $(BACKEND)/tests/route_check_net.txt
+	{ awk '{ print $$1; exit }' $(BACKEND)/eco_nets.txt; echo '$(ROUTE_CHECK_FALLBACK)'; } | head -1 \
+	  > $(BACKEND)/tests/route_check_net.txt
 	test -s $(BACKEND)/tests/route_check_net.txt
 	openroad -python -exit -threads 4 flow/route_check.py $< $(BACKEND)/tests/route_check_net.txt \
 	  $(BACKEND)/tests/route_check_good > $(BACKEND)/tests/route_check_good.log 2>&1

@@ -21,21 +21,28 @@ set stage_start [clock seconds]
 
 # Nets that the repair changed: those with two pins or more and no wire
 set repaired {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend repaired [$net getName]
+  }
+}
+# Where the repair stage found nothing to repair (flow/eco_timing.tcl, its
+# decision), every net keeps the wires of the checked first route and the
+# database goes on as it came.
+if {[llength $repaired] == 0} {
+  close [open $build/eco_nets.txt w]
+  puts "Nets that the repair changed: 0; no wire destroyed, no route: the database is written as it came"
+  write_db $build/7_eco.odb
+  exit
+}
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      lappend repaired [$net getName]
-    }
-    continue
-  }
+  if {$wire eq "NULL"} continue
   odb::dbWire_destroy $wire
   incr destroyed
-}
-if {[llength $repaired] == 0} {
-  error "eco_reroute: no net without wires in $stage_input; the repair stage changed nothing or its output is not this stage's input"
 }
 set file [open $build/eco_nets.txt w]
 puts $file [join $repaired "\n"]

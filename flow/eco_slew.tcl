@@ -31,23 +31,8 @@ if {$::env(SLEW_STEP) ne "swap"} { error "eco_slew: SLEW_STEP is extract or swap
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+source flow/slew_swap.tcl
 set target [expr {[info exists ::env(SLEW_TARGET)] ? $::env(SLEW_TARGET) : 300}]
-
-# Pins over a slew limit at SS, from the timer's own report
-proc slew_violators {report} {
-  report_check_types -max_slew -violators -corner slow -digits 1 > $report
-  set file [open $report]
-  set pins {}
-  foreach line [split [read $file] \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin slew slack]} {
-      dict set pins $pin [list $pin $slew $slack]
-    } elseif {[regexp {VIOLATED} $line]} {
-      error "eco_slew: unparsed line in $report: $line"
-    }
-  }
-  close $file
-  return [dict values $pins]
-}
 
 puts "Before: setup, hold and slew"
 report_corner_slack
@@ -60,46 +45,7 @@ set_max_transition $target [current_design]
 set near [slew_violators $build/7_slew_target.rpt]
 puts "Pins over $target ps at SS: [llength $near]"
 
-set drivers {}
-foreach entry $near {
-  lassign $entry name slew slack
-  set pin [get_pins $name]
-  if {[get_property $pin direction] eq "output"} {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-  } else {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set inst ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
-    }
-    if {$inst eq ""} {
-      puts "  $name: [format %.1f $slew] ps, driven by a port, left as it is"
-      continue
-    }
-  }
-  dict set drivers [$inst getName] $inst
-  puts "  $name: [format %.1f $slew] ps, driver [$inst getName] ([[$inst getMaster] getName])"
-}
-
-set swapped 0
-set faster_none {}
-foreach name [lsort [dict keys $drivers]] {
-  set inst [dict get $drivers $name]
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
-    lappend faster_none "$name ($master)"
-    continue
-  }
-  set faster [[ord::get_db] findMaster ${stem}SL]
-  if {$faster eq "NULL"} {
-    lappend faster_none "$name ($master)"
-    continue
-  }
-  $inst swapMaster $faster
-  puts "Swapped $name: $master to [$faster getName]"
-  incr swapped
-}
-puts "Drivers swapped to SLVT: $swapped; without a faster flavour: [llength $faster_none] [join $faster_none {, }]"
+set swapped [llength [swap_drivers_to_slvt $near]]
 
 # After
 puts "After: setup, hold and slew"

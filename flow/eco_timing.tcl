@@ -22,6 +22,39 @@ foreach corner {slow fast} {
 puts "Before repair"
 report_corner_slack
 
+# Decision
+# A repair adds and resizes cells, and its nets then need a route of the whole
+# design (flow/eco_reroute.tcl, 104 min in run B10). It runs only when the
+# extracted wires leave something to repair: setup or hold below zero at SS or
+# FF with the inputs launched 20 ps early for hold (flow/hold_inputs.tcl), or a
+# pin over the limits' 320 ps at SS that the slew stage's SLVT swap
+# (flow/slew_swap.tcl, tried here and undone) would leave over it.
+source flow/hold_inputs.tcl
+source flow/slew_swap.tcl
+launch_inputs_early 20
+set setup_ws [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+set hold_ws [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], \
+  [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e12}]
+set_max_transition 300 [current_design]
+set trial [swap_drivers_to_slvt [slew_violators $build/7_eco_slew_target.rpt]]
+set_max_transition 320 [current_design]
+set over {}
+foreach entry [slew_violators $build/7_eco_slew_trial.rpt] {
+  if {[lindex $entry 1] > 320} { lappend over $entry }
+}
+foreach swap $trial {
+  lassign $swap inst master
+  $inst swapMaster $master
+}
+puts [format "Decision: setup %.1f ps, hold %.1f ps (inputs 20 ps early), %d pins over 320 ps after a trial swap of %d drivers (undone)" \
+  $setup_ws $hold_ws [llength $over] [llength $trial]]
+if {$setup_ws >= 0 && $hold_ws >= 0 && [llength $over] == 0} {
+  puts "ECO DECISION: no repair; the database is written as it came and keeps its route"
+  write_db $build/7_eco_grt.odb
+  exit
+}
+puts "ECO DECISION: repair"
+
 # Repair
 # Cells that exist now stay where they are; only new and resized cells move.
 set before {}
@@ -36,25 +69,6 @@ repair_timing -setup -repair_tns 100 -skip_pin_swap
 # Hold buffers only for hold. As repeaters on routed wires in run B7 they drove
 # 20 fF at 462 ps of slew and cost 244 ps on a subpel lane path.
 unset_dont_use {HB*}
-# Inputs launch at the register nearest the mean clock arrival, and sign-off
-# picks that register in a session of one corner: at FF in run B8 it came
-# 16 ps before the flow's, so scan_in[0] missed hold by 2.6 ps at sign-off with
-# +13 ps here. For hold repair the inputs launch 20 ps early; setup keeps the
-# budgets of the SDC.
-foreach {clock prefix} {clk {axi_ cur_} pclk {apb_}} {
-  set inputs [get_ports -quiet -filter "direction == input" [lmap p $prefix { string cat $p * }]]
-  if {$clock eq "clk"} {
-    set inputs [concat $inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]]
-  } else {
-    set inputs [concat $inputs [get_ports {scan_in[8]}]]
-  }
-  # The register that the SDC chose (/opt/signoff/sdc.tcl keeps it), so that
-  # each input keeps one reference pin.
-  set chosen [array names ::clock_arrival::chosen "$clock,*"]
-  if {[llength $chosen] != 1} { error "eco_timing: [llength $chosen] reference registers recorded for $clock" }
-  set_input_delay -clock $clock -reference_pin $::clock_arrival::chosen([lindex $chosen 0]) -min -20 $inputs
-  puts "Hold repair launches [llength $inputs] inputs of $clock 20 ps early"
-}
 # The whole design is routed again after this repair (flow/eco_reroute.tcl),
 # so the wires that sign-off extracts are not the ones read here: 10 ps of
 # hold margin leaves room for that.

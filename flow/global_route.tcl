@@ -30,7 +30,14 @@ report_corner_slack
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+# Detailed routing took 7.5 ps of hold from the global route's estimate at FF
+# in run B9 (+5.0 to -2.5 ps), and a repair after it costs a route of the
+# whole design (runs B9 and B10). So hold is repaired here with 15 ps of
+# margin, with the inputs launched 20 ps early as sign-off may launch them
+# (flow/hold_inputs.tcl); the reports below keep that launch.
+source flow/hold_inputs.tcl
+launch_inputs_early 20
+repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/6_grt_congestion_repair.rpt -verbose
 check_placement -verbose
