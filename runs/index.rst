@@ -159,3 +159,13 @@ Area is the standard-cell and macro area from the placer.
      - 0 router markers in the main route; route check pairs after each repair round
      - 30,340
      - `b9-checked-rounds.rst`
+   * - B10
+     - a765840, 7201a6b
+     - B9's build to the clock move; repair at 10 ps hold margin; route of the whole design again; GDS; whole sign-off run (electrical failed); slew stage (10 drivers to SLVT); second sign-off cut off by a machine shutdown; own checks
+     - +21.2
+     - 0.0
+     - +6.0 (FF)
+     - none
+     - 0 router markers; routing check and deck clean
+     - 30,470
+     - `b10-whole-reroute.rst`

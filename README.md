@@ -9,7 +9,7 @@ the neighbouring face into a padded band. The block is one flat level,
 ASAP7 at 1.0 GHz with OpenROAD-flow-scripts synthesis and our own OpenROAD
 stages.
 
-<img src="runs/layout.png" alt="Final layout of run B8 by unit" width="480">
+<img src="runs/layout.png" alt="Final layout of run B10 by unit" width="480">
 
 The window macros stand in four facing pairs along the north edge, the
 staging and current-block macros along the west edge, and the eight
@@ -17,72 +17,69 @@ candidate column stripes below the macro row. The picture colours the cells
 of each unit, draws the clock trunk and the tree's roots, and marks the pin
 groups on the edges.
 
-The design is **not signed off**. Revision A is laid out, routed, streamed
-and judged by run B8 (commit 8c23a1d): its whole `signoff` run ended in
-`SIGNOFF FAIL` with 25 checks passed (rtl, equiv, lvs, electrical, ir and
-power among them) and four open: spacing markers beside nets that the repair
-stage routed again (routing, drc), 2.6 ps of hold at one scan input (slack)
-and one flop's clock slew at TT (clocks). Each stands in `signoff/pending`
-with its figure and cause; the run itself read an empty list, so it reported
-them as failed. Every own check passes. Revision B, the metal-only respin, has its patched RTL, bench
-and respin stage, and has not been judged by `signoff` yet.
+Revision A is laid out, routed, streamed and judged by run B10
+([runs/b10-whole-reroute.rst](runs/b10-whole-reroute.rst)): after the
+repair on extracted wires the whole design is routed again, which ended
+with no router marker, and a last stage swaps the drivers of pins near the
+slew limit to their SLVT flavour, with no wire changed. Its first whole
+`signoff` run ended in `SIGNOFF FAIL` on one class, electrical (8 pins up to
+7.1 ps over the 320 ps slew limit at SS), for which the slew stage was
+added; the second run, on the slew stage's final database, was cut off by a
+shutdown of the machine before its verdict, and its build folder was lost
+with the machine. Revision A is **not signed off**.
 
-Run B9 (commit e19185d, from an empty `build/`) carries the fixes of those
-four: registers moved off the tree's upper nets, a 20 ps hold margin on the
-inputs in the repair stage, and the repair route in rounds, each checked by
-the router's own checker. It repeated B6 exactly up to the detailed route,
-but its repair route did not converge (34, then 26 and more spacing markers,
-each between a net that the round routed and a wire that it held), so B9
-has no final database and was not judged by `signoff`
-([runs/b9-checked-rounds.rst](runs/b9-checked-rounds.rst)). The figures
-below stay B8's, the last judged database. `make signoff` from a clean
-checkout has not yet run to its end.
+Revision B, the metal-only respin, is **not signed off**: its respin stage
+does not yet end with a clean route check (pairs between a rewired net and a
+held neighbour), so `signoff/motion_estimator_revb.toml` has not run on a
+respin of this revision A. There is no release 1.0.
 
 ## Targets and results
 
-Revision A, run B8: the chain of run B6 from an empty `build/` (placement,
-tree and detailed route), then the repair stage, fill and GDS again, and the
-whole `signoff` run and `make own-checks` on its final database.
+Revision A, run B10: run B9's chain from an empty `build/` up to the clock
+move, then the repair stage, the route of the whole design, the slew stage,
+fill and GDS, and the whole `signoff` run and `make own-checks` on its final
+database (first sign-off at commit f665c0e; slew stage and own checks at
+commit 7201a6b).
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup +13.7 ps at SS; hold -2.6 ps at FF on one of 36,276 endpoints (`scan_in[0]` to the first flop of chain 0), missed; slew passes everywhere; clock slew 82.4 ps at TT on one flop against 60, missed | B8, signoff |
-| Throughput | at most 2,314 cycles per block | 2,128 on the workload (500-cycle AXI latency); 1,278 on an interior block row | B8, signoff bench |
-| Padding latency | at most 14 cycles | 10 to 13 cycles, whole word about 45; a copy slowed by 3 cycles fails | B8, padding unit testbench, signoff faults |
-| Size | planned 100,000 cells (the first estimate of 50,000 was low) | 101,245 cells synthesized, 107,106 standard cells placed and routed (cell area 15,957 um2) | B8, signoff |
-| Outline | about 1.5:1, 47% starting utilization, die at most 60,000 um2 | die 299.5 x 200.3 um (59,999 um2), core 297.3 x 198.2 um, 47.2% at the start, 52% routed | B8 |
-| Signal layers | M2 to M7 | M2 to M7, 788,200 um of wire, no marker from the flow's router; the routing check finds 27 corner and end spacing markers and the deck 7, mostly beside nets that the repair stage routed again, missed | B8, signoff |
-| SLVT share | at most 32% of cells | 18.6% of 107,106 standard cells | B8, scripts/slvt_share.py |
-| Insertion delay | at most 350 ps | 313.9 ps mean, 335.3 ps at the latest macro at SS; 220.0 and 246.2 ps at FF; extracted wires | B8, scripts/clock_report.tcl |
-| Skew | at most 80 ps | 60.6 ps at SS, 47.3 ps at FF | B8, scripts/clock_report.tcl |
-| Static IR drop | within 3% per rail | 1.64% on VDD (10.4 mV), 2.05% on VSS (12.9 mV), fed at the 196 VDD and 168 VSS M8 landing points | B8, signoff |
-| Spares | about 2% of instances, 20 um from every site | 1.98% (92 clusters, 2,116 cells of 107,117 instances); farthest row site 17.5 um; all 4,048 tied inputs on routed nets on M2 or above | B8, scripts/spare_distance.py, scripts/spare_ties.py |
-| Function | bench, coverage, mutants | 11 bench runs pass on the RTL and both netlists; lines 99.9%, branches 99.7%; mutants 30 of 30 and 18 of 20 | B8, signoff |
+| Clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup +21.2 ps at SS; hold +6.0 ps at FF, +14.4 ps at TT, +23.3 ps at SS, in both modes; slew: 8 pins up to 327.1 ps against 320 ps at SS at the first sign-off, missed, and none over 300 ps after the slew stage by the flow's timer (10 drivers to SLVT), not judged by `signoff`; clock slew 47.1 ps at TT (limit 60) | B10, signoff |
+| Throughput | at most 2,314 cycles per block | 2,128 on the workload (500-cycle AXI latency); 1,278 on an interior block row | B10, signoff bench |
+| Padding latency | at most 14 cycles | 10 to 13 cycles, whole word 27 to 46; a copy slowed by 3 cycles fails | B10, padding unit testbench, signoff faults |
+| Size | planned 100,000 cells (the first estimate of 50,000 was low) | 101,245 cells synthesized, 108,291 standard cells placed and routed (cell area 16,078 um2) | B10, signoff |
+| Outline | about 1.5:1, 47% starting utilization, die at most 60,000 um2 | die 299.5 x 200.3 um (59,999 um2), core 297.3 x 198.2 um, 47.2% at the start, 51.7% routed | B10, signoff |
+| Signal layers | M2 to M7 | M2 to M7, 789,565 um of wire and 1,090,470 vias; no router marker; routing check and deck clean | B10, signoff |
+| SLVT share | at most 32% of cells | 18.4% (19,956 of 108,291 standard cells) | B10, scripts/slvt_share.py |
+| Insertion delay | at most 350 ps | 312.1 ps mean, 336.3 ps at the latest register and 333.3 ps at the latest macro at SS; 218.3 ps mean at FF; extracted wires | B10, scripts/clock_report.tcl |
+| Skew | at most 80 ps | 53.4 ps at SS, 39.8 ps at FF; port registers within 15.7 ps of the mean | B10, scripts/clock_report.tcl |
+| Static IR drop | within 3% per rail | 1.64% on VDD (10.4 mV), 2.06% on VSS (13.0 mV), fed at the 196 VDD and 168 VSS M8 landing points | B10, signoff |
+| Power | estimate | 117.0 mW at SS on the workload, 81.2 mW of it the macros' configured power | B10, signoff |
+| Spares | about 2% of instances, 20 um from every site | 1.95% (92 clusters, 2,116 cells of 108,302 instances); farthest row site 17.5 um; all 4,048 tied inputs on routed nets on M2 or above | B10, scripts/spare_distance.py, scripts/spare_ties.py |
+| Function | bench, coverage, mutants | 11 bench runs pass on the RTL and both netlists; lines 99.9%, branches 99.7%; mutants 30 of 30 and 18 of 20 | B10, signoff |
 
-Revision B is not judged by `signoff` yet. `make respin` on run B8's final
-database rewired 11 spare cells (the limit is 30) and 24 nets, left the XOR of
-every layer through M1 against A empty, and met setup and hold of the new
-paths at SS and FF in both modes (worst hold +18.2 ps at FF), by its own
-checks (`make respin-timing respin-check`).
-
-The runs are listed in [runs/index.rst](runs/index.rst), and the sign-off
-figures of run B8 are in [runs/signoff.csv](runs/signoff.csv), its summary in
-[runs/b8-signoff.log](runs/b8-signoff.log). Timing and
+The runs are listed in [runs/index.rst](runs/index.rst). The figures of
+run B10's first sign-off are quoted in its record from the run's log; the
+log and the run's own record of its figures were lost with the machine, so
+[runs/signoff.csv](runs/signoff.csv) still holds those of run B8. Timing and
 power that involve the fakeram macros rest on their typical-only views and
 the configured macro power, so they are estimates.
 
 ## Open items
 
-- Revision A is not signed off: the four classes above stay open in
-  `signoff/pending`, and the repair route in checked rounds does not yet
-  converge (run B9). The next attempt holds the neighbours as normal routed
-  wires in small windows around the routed nets (a trial in one large window stopped on a pin without access point, run B9).
+- Revision A is not signed off: run B10's first sign-off failed on
+  electrical only, and the slew stage's final database has no verdict (the
+  machine shut down during its sign-off run). `make signoff` as one target
+  from a clean checkout has not run to its end.
 - Revision B is not signed off. Its patched RTL and bench pass (the
   function group of its sign-off configuration passes: bench 16 of 16,
-  coverage, mutants, run B9), each revision's bench fails on the other's
-  RTL at the corner test, and the respin stage (`make respin`) ran on run
-  B8's final database, but the whole `signoff/motion_estimator_revb.toml`
-  has not been run, since it needs revision A's final database.
+  coverage, mutants, run B9), and each revision's bench fails on the other's
+  RTL at the corner test. Its respin on run B10's database rewires 11 spare
+  cells and 23 nets, but the route check after the scratch route still finds
+  corner-spacing pairs between a rewired net and a held neighbour (12 in the
+  first round, run B10), and the rounds that route such neighbours again had
+  not converged when the session's runs ended, so the whole
+  `signoff/motion_estimator_revb.toml` has not run on this revision A
+  (`signoff/pending`, rows of `motion_estimator_revb`).
 - No release 1.0: it needs one `make signoff` run with `SIGNOFF PASS` for
   both revisions.
 - Two module mutants survive. Mutant 101 (`u_padding.advance` stuck at 1 in
@@ -96,14 +93,22 @@ the configured macro power, so they are estimates.
   on a clean clone of commit e351d37 with an empty HOME), most of it the
   timing-driven global placement of 101,000 cells. No check was dropped to
   shorten it.
-- Weaknesses of the route rounds: the code that walks a net's wire shapes
-  is repeated in `flow/route_held.py`, `flow/route_check.py`,
-  `flow/respin_access.py` and `tests/cases/route_check_short.py`; the route
-  check does not act on markers with one source (wire ends cut at its box
-  edges), so a real one-source marker there would pass; and a round routes
-  held neighbours again, so it can move wires that were clean.
-- `make route-check-bad` (the route check on a copy with a short) has not
-  run yet: it needs a final database.
+- Weaknesses of the route rounds (the clock move's and the respin's): the
+  code that walks a net's wire shapes is repeated in `flow/route_held.py`,
+  `flow/route_check.py`, `flow/respin_access.py` and
+  `tests/cases/route_check_short.py`; the route check does not act on
+  markers with one source (wire ends cut at its box edges), so a real
+  one-source marker there would pass; and a round routes held neighbours
+  again, so it can move wires that were clean.
+- When the repair stage repairs, the whole design is routed again (104 min,
+  43.1 GB peak on 8 threads, run B10), so nothing else large can run beside
+  it on this machine's 47 GB. From commit 4027318 hold is repaired at global
+  route with 15 ps of margin, and the repair stage repairs only where the
+  extracted wires leave a miss; this chain has not yet run to its end.
+- `flow/route_check.py` exits 0 after printing `ROUTE CHECK FAIL`; every
+  caller reads its verdict line instead. Its exit status stays as it is
+  until the route stages are rebuilt, since the script is an input of the
+  clock move's stage.
 
 ## Tools
 
@@ -121,7 +126,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
 | `make padding-test` | padding unit latency testbench |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow` |
 | `make cts`, `make grt`, `make route` | clock tree, global and detailed routing into `build/backend` |
-| `make eco` | slew, setup and hold repair on extracted wires, then a new global route and detailed route of the whole design (`flow/eco_reroute.tcl`) |
+| `make eco` | on extracted wires, a decision and, only where setup, hold or slew (after a trial SLVT swap) misses, slew, setup and hold repair, then a new global route and detailed route of the whole design (`flow/eco_reroute.tcl`); otherwise the routed database goes on unchanged |
+| `make slew` | on the routed database, the drivers of pins over 300 ps of slew at SS take their cell's SLVT flavour (same outline and pins, no wire changed) |
 | `make final`, `make gds` | fill, final database, DEF and SPEF, then the GDS through KLayout with the platform's layer table |
 | `make layout-picture` | the final database by unit, and its placement density, as PNG |
 | `make signoff` | everything from a clean checkout for both revisions: A's flow to GDS, the whole `signoff` run of A (recorded in `runs/signoff.csv`) and its own checks, B's synthesis and respin, the whole `signoff` run of B and its own checks, the layout picture and the hand-off views; ends in `MAKE SIGNOFF PASS` only when both runs end in `SIGNOFF PASS` and every own check passes; hours, outside CI |
