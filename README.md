@@ -76,10 +76,10 @@ the configured macro power, so they are estimates.
   RTL at the corner test. Its respin on run B10's database rewires 11 spare
   cells and 23 nets, but the route check after the scratch route still finds
   corner-spacing pairs between a rewired net and a held neighbour (12 in the
-  first round, run B10), and the rounds that route such neighbours again had
-  not converged when the session's runs ended, so the whole
-  `signoff/motion_estimator_revb.toml` has not run on this revision A
-  (`signoff/pending`, rows of `motion_estimator_revb`).
+  first round and 7 in the second, run B10), and the rounds that route such neighbours again had not
+  converged when the machine shut down (round 2 was routing; in the
+  attempt before, round 2 routed clean), so the whole
+  `signoff/motion_estimator_revb.toml` has not run on this revision A.
 - No release 1.0: it needs one `make signoff` run with `SIGNOFF PASS` for
   both revisions.
 - Two module mutants survive. Mutant 101 (`u_padding.advance` stuck at 1 in
