@@ -40,12 +40,12 @@ Bench runs are named by their plusargs (``test=workload`` and so on).
      - The trunk from the southwest corner to the far sinks gives 320 to 445 ps of insertion, or 36 to 40% SLVT if flops become SLVT.
      - medium
      - Flops in LVT, clock buffers swapped to SLVT after the tree, a trunk to the sink centroid with a west branch, a budget per segment.
-     - scripts/clock_report.tcl on the extracted wires of run B10's final database: insertion 312.1 ps mean, 336.3 ps at the latest register and 333.3 ps at the latest macro at SS, skew 53.4 ps at SS and 39.8 ps at FF, SLVT 18.4% (B1: 437 ps, B4: 360 ps at the latest macro, B8: 335.3 ps); the sign-off run's clocks check passes (clock slew 47.1 ps at TT)
+     - scripts/clock_report.tcl on the extracted wires of run B11's final database: insertion 313.0 ps mean and 335.3 ps at the latest pin (a macro) at SS, skew 51.5 ps at SS and 40.4 ps at FF, SLVT 17.8% (B1: 437 ps, B4: 360 ps at the latest macro, B10: 336.3 ps); the sign-off run of B11 passes its clocks check (clock slew 46.5 ps at TT, port registers within 15.9 ps of the mean)
    * - R6
      - Difference, 8-operand reduction and add in one cycle need about 1.1 ns at the slow corner.
      - medium
      - The absolute differences and the reduction are registered.
-     - runs P1 to P4: the row-sum group missed by 89 ps at P1 and met once split (P2); at sign-off of run B10 every path meets setup at SS with at least 21.2 ps (the worst in the subpel lane, not in a column)
+     - runs P1 to P4: the row-sum group missed by 89 ps at P1 and met once split (P2); at the sign-off of run B11 (SIGNOFF PASS) every path meets setup at SS with at least 17.0 ps (the worst in the subpel lane, not in a column)
    * - R7
      - A ``presetn`` pulse between two ``pclk`` edges lets the core take the register file's reset values.
      - medium
@@ -55,7 +55,7 @@ Bench runs are named by their plusargs (``test=workload`` and so on).
      - A site 42 um up a window pair channel is 42 um from any cluster of a regular 28 um grid, and 47 clusters of 11 cells give only 1% spares.
      - medium
      - Clusters of about 22 cells, a column of clusters up each channel, the grid snapped to macro edges, and a check at every row site.
-     - scripts/spare_distance.py: 92 clusters, 2,116 cells, 1.95% of 108,302 instances, 17.5 um at the farthest of 2.9 million row sites (run B10's final database); fails with one cluster removed. scripts/spare_ties.py: all 4,048 tied spare inputs on routed nets on M2 or above (run B10)
+     - scripts/spare_distance.py: 92 clusters, 2,116 cells, 1.88% of 112,336 instances, 17.5 um at the farthest of 2.9 million row sites (run B11's final database; 1.95% in B10, before the global route's 4,940 hold buffers); fails with one cluster removed. scripts/spare_ties.py: all 4,048 tied spare inputs on routed nets on M2 or above (run B11)
    * - R9
      - With N = 6 the 32 dx values take 6 passes, 1,536 cycles against 8,192 / 6 = 1,365.
      - medium

@@ -169,3 +169,13 @@ Area is the standard-cell and macro area from the placer.
      - 0 router markers; routing check and deck clean
      - 30,470
      - `b10-whole-reroute.rst`
+   * - B11
+     - 4027318
+     - ``make signoff`` in a clean clone on a new machine: hold repaired at global route (15 ps), repair on extracted wires (144 cells), route of the whole design again, slew stage, GDS; SIGNOFF PASS for revision A; own checks; revision B's respin
+     - +17.0
+     - 0.0
+     - +2.1 (FF)
+     - none
+     - 0 router markers; routing check and deck clean
+     - 30,882
+     - `b11-clean-checkout.rst`

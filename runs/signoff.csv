@@ -1,16 +1,16 @@
 name,figure,value
 motion_estimator,bench_cycles_per_block,2128
 motion_estimator,bench_cycles_per_block_interior,1278
-motion_estimator,cell_area_um2,15956.8
+motion_estimator,cell_area_um2,16489.4
 motion_estimator,core_area_um2,58923.7
 motion_estimator,die_area_um2,59998.6
 motion_estimator,excepted_endpoints,912
 motion_estimator,exceptions,10
-motion_estimator,hold_slack_ns,-0.002616
+motion_estimator,hold_slack_ns,0.002141
 motion_estimator,max_delays_ns,1
 motion_estimator,period_ns,1
-motion_estimator,power_mw,116.98
-motion_estimator,setup_slack_ns,0.013692
+motion_estimator,power_mw,117.296
+motion_estimator,setup_slack_ns,0.016999
 motion_estimator,synth_cells,101245
 motion_estimator,timed_endpoints,72872
-motion_estimator,wire_length_um,788199
+motion_estimator,wire_length_um,798551

@@ -9,7 +9,7 @@ the neighbouring face into a padded band. The block is one flat level,
 ASAP7 at 1.0 GHz with OpenROAD-flow-scripts synthesis and our own OpenROAD
 stages.
 
-<img src="runs/layout.png" alt="Final layout of run B10 by unit" width="480">
+<img src="runs/layout.png" alt="Final layout of run B11 by unit" width="480">
 
 The window macros stand in four facing pairs along the north edge, the
 staging and current-block macros along the west edge, and the eight
@@ -17,59 +17,53 @@ candidate column stripes below the macro row. The picture colours the cells
 of each unit, draws the clock trunk and the tree's roots, and marks the pin
 groups on the edges.
 
-Revision A is laid out, routed, streamed and judged by run B10
-([runs/b10-whole-reroute.rst](runs/b10-whole-reroute.rst)): after the
-repair on extracted wires the whole design is routed again, which ended
-with no router marker, and a last stage swaps the drivers of pins near the
-slew limit to their SLVT flavour, with no wire changed. Its first whole
-`signoff` run ended in `SIGNOFF FAIL` on one class, electrical (8 pins up to
-7.1 ps over the 320 ps slew limit at SS), for which the slew stage was
-added; the second run, on the slew stage's final database, was cut off by a
-shutdown of the machine before its verdict, and its build folder was lost
-with the machine. Revision A is **not signed off**.
+Revision A is **signed off**: run B11 ran `make signoff` in a clean clone
+of commit 4027318 with an empty `build/` on a new machine, and its whole
+`signoff` run of revision A ended in `SIGNOFF PASS` (28 checks passed; not
+applicable: lock, frozen, antenna, rebuilt, levels, record), followed by
+`OWN CHECKS PASS` from `make own-checks` ([runs/b11-clean-checkout.rst](runs/b11-clean-checkout.rst),
+[runs/b11-signoff.log](runs/b11-signoff.log)). The clone held no copy of the
+locked limits beside it, so that run's lock check had nothing to compare;
+`signoff run signoff/motion_estimator.toml --only lock` in this checkout
+passes (the locked files are unchanged).
 
-Revision B, the metal-only respin, is **not signed off**: its respin stage
-does not yet end with a clean route check (pairs between a rewired net and a
-held neighbour), so `signoff/motion_estimator_revb.toml` has not run on a
-respin of this revision A. There is no release 1.0.
+Revision B, the metal-only respin, is **not signed off**: its respin on run
+B11's final database, which `make signoff` starts after A's own checks, has
+no result in this commit (see the open items).
+There is no release 1.0.
 
 ## Targets and results
 
-Revision A, run B10: run B9's chain from an empty `build/` up to the clock
-move, then the repair stage, the route of the whole design, the slew stage,
-fill and GDS, and the whole `signoff` run and `make own-checks` on its final
-database (first sign-off at commit f665c0e; slew stage and own checks at
-commit 7201a6b).
+Revision A, run B11: `make signoff` from a clean checkout (commit 4027318),
+revision A's flow to GDS on 8 threads, the whole `signoff` run with
+`--record` and `make own-checks` on its final database.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup +21.2 ps at SS; hold +6.0 ps at FF, +14.4 ps at TT, +23.3 ps at SS, in both modes; slew: 8 pins up to 327.1 ps against 320 ps at SS at the first sign-off, missed, and none over 300 ps after the slew stage by the flow's timer (10 drivers to SLVT), not judged by `signoff`; clock slew 47.1 ps at TT (limit 60) | B10, signoff |
-| Throughput | at most 2,314 cycles per block | 2,128 on the workload (500-cycle AXI latency); 1,278 on an interior block row | B10, signoff bench |
-| Padding latency | at most 14 cycles | 10 to 13 cycles, whole word 27 to 46; a copy slowed by 3 cycles fails | B10, padding unit testbench, signoff faults |
-| Size | planned 100,000 cells (the first estimate of 50,000 was low) | 101,245 cells synthesized, 108,291 standard cells placed and routed (cell area 16,078 um2) | B10, signoff |
-| Outline | about 1.5:1, 47% starting utilization, die at most 60,000 um2 | die 299.5 x 200.3 um (59,999 um2), core 297.3 x 198.2 um, 47.2% at the start, 51.7% routed | B10, signoff |
-| Signal layers | M2 to M7 | M2 to M7, 789,565 um of wire and 1,090,470 vias; no router marker; routing check and deck clean | B10, signoff |
-| SLVT share | at most 32% of cells | 18.4% (19,956 of 108,291 standard cells) | B10, scripts/slvt_share.py |
-| Insertion delay | at most 350 ps | 312.1 ps mean, 336.3 ps at the latest register and 333.3 ps at the latest macro at SS; 218.3 ps mean at FF; extracted wires | B10, scripts/clock_report.tcl |
-| Skew | at most 80 ps | 53.4 ps at SS, 39.8 ps at FF; port registers within 15.7 ps of the mean | B10, scripts/clock_report.tcl |
-| Static IR drop | within 3% per rail | 1.64% on VDD (10.4 mV), 2.06% on VSS (13.0 mV), fed at the 196 VDD and 168 VSS M8 landing points | B10, signoff |
-| Power | estimate | 117.0 mW at SS on the workload, 81.2 mW of it the macros' configured power | B10, signoff |
-| Spares | about 2% of instances, 20 um from every site | 1.95% (92 clusters, 2,116 cells of 108,302 instances); farthest row site 17.5 um; all 4,048 tied inputs on routed nets on M2 or above | B10, scripts/spare_distance.py, scripts/spare_ties.py |
-| Function | bench, coverage, mutants | 11 bench runs pass on the RTL and both netlists; lines 99.9%, branches 99.7%; mutants 30 of 30 and 18 of 20 | B10, signoff |
+| Clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup +17.0 ps at SS, +154.7 at TT, +218.2 at FF; hold +2.1 ps at FF, +15.9 at TT, +21.7 at SS, in both modes; slew at most 301.4 ps against 320; clock slew 46.5 ps at TT (limit 60) | B11, signoff |
+| Throughput | at most 2,314 cycles per block | 2,128 on the workload (500-cycle AXI latency); 1,278 on an interior block row | B11, signoff bench |
+| Padding latency | at most 14 cycles | 10 to 13 cycles, whole word 27 to 46; a copy slowed by 3 cycles fails | B11, padding unit testbench, signoff faults |
+| Size | planned 100,000 cells (the first estimate of 50,000 was low) | 101,245 cells synthesized (95,796 without buffers and ties), 112,325 cells placed and routed (cell area 16,489 um2) | B11, signoff |
+| Outline | about 1.5:1, 47% starting utilization, die at most 60,000 um2 | die 299.5 x 200.3 um (59,999 um2), core 297.3 x 198.2 um, 47.2% at the start, 52.4% routed | B11, signoff |
+| Signal layers | M2 to M7 | M2 to M7, 798,551 um of wire and 1,111,285 vias; no router marker; routing check (0 violations, opens or shorts on 112,199 nets) and deck clean | B11, signoff |
+| SLVT share | at most 32% of cells | 17.8% (19,953 of 112,325 standard cells) | B11, scripts/slvt_share.py |
+| Insertion delay | at most 350 ps | 313.0 ps mean, 335.3 ps at the latest pin (a macro) at SS; 219.1 ps mean and 243.0 ps latest at FF; extracted wires; signoff's mean clock arrival 313.0 ps at SS, 219.1 ps at FF | B11, scripts/clock_report.tcl, signoff |
+| Skew | at most 80 ps | 51.5 ps at SS, 40.4 ps at FF (clk; pclk 8.0 and 6.4 ps); port registers within 15.9 ps of the mean (signoff) | B11, scripts/clock_report.tcl, signoff |
+| Static IR drop | within 3% per rail | 1.65% on VDD (10.4 mV), 2.06% on VSS (13.0 mV), fed at the 196 VDD and 168 VSS M8 landing points | B11, signoff |
+| Power | estimate | 117.3 mW at SS on the workload, 81.2 mW of it the macros' configured power | B11, signoff |
+| Spares | about 2% of instances, 20 um from every site | 1.88% (92 clusters, 2,116 cells of 112,336 instances; the 4,940 hold buffers of the global route's repair took it from 1.95%); farthest row site 17.5 um; all 4,048 tied inputs on routed nets on M2 or above | B11, scripts/spare_distance.py, scripts/spare_ties.py |
+| Function | bench, coverage, mutants | 11 bench runs pass on the RTL and on both netlists (22 gate-level items); lines 99.9%, branches 99.7%; mutants 30 of 30 and 18 of 20 | B11, signoff |
 
-The runs are listed in [runs/index.rst](runs/index.rst). The figures of
-run B10's first sign-off are quoted in its record from the run's log; the
-log and the run's own record of its figures were lost with the machine, so
-[runs/signoff.csv](runs/signoff.csv) still holds those of run B8. Timing and
-power that involve the fakeram macros rest on their typical-only views and
-the configured macro power, so they are estimates.
+The runs are listed in [runs/index.rst](runs/index.rst), and the figures
+that run B11's sign-off recorded are in [runs/signoff.csv](runs/signoff.csv).
+Timing and power that involve the fakeram macros rest on their typical-only
+views and the configured macro power, so they are estimates.
 
 ## Open items
 
-- Revision A is not signed off: run B10's first sign-off failed on
-  electrical only, and the slew stage's final database has no verdict (the
-  machine shut down during its sign-off run). `make signoff` as one target
-  from a clean checkout has not run to its end.
+- Revision A's sign-off run (B11) ran inside `make signoff`, which then
+  went on to revision B; the target as a whole has not reached its last
+  line (`MAKE SIGNOFF PASS` needs B signed off too).
 - Revision B is not signed off. Its patched RTL and bench pass (the
   function group of its sign-off configuration passes: bench 16 of 16,
   coverage, mutants, run B9), and each revision's bench fails on the other's
@@ -89,10 +83,11 @@ the configured macro power, so they are estimates.
   cycle, which the interface allows, so the bench cannot tell it apart.
 - The rtl check proves every compare point but two sums of the padding unit
   (`line_sum[10]` and `line_sum[22]`), which rest on 20,000 random cycles.
-- CI takes 35 to 55 minutes against an aim of 20 (3,295 s for `.ci/run`
-  on a clean clone of commit e351d37 with an empty HOME), most of it the
-  timing-driven global placement of 101,000 cells. No check was dropped to
-  shorten it.
+- CI takes 27 to 55 minutes against an aim of 20 (1,596 s for `.ci/run`
+  on a clean clone of commit cf167dc with an empty HOME on the machine of
+  run B11, beside that run's synthesis and placement; 3,295 s on commit
+  e351d37 on an earlier machine), most of it the timing-driven global
+  placement of 101,000 cells. No check was dropped to shorten it.
 - Weaknesses of the route rounds (the clock move's and the respin's): the
   code that walks a net's wire shapes is repeated in `flow/route_held.py`,
   `flow/route_check.py`, `flow/respin_access.py` and
@@ -100,11 +95,17 @@ the configured macro power, so they are estimates.
   markers with one source (wire ends cut at its box edges), so a real
   one-source marker there would pass; and a round routes held neighbours
   again, so it can move wires that were clean.
-- When the repair stage repairs, the whole design is routed again (104 min,
-  43.1 GB peak on 8 threads, run B10), so nothing else large can run beside
-  it on this machine's 47 GB. From commit 4027318 hold is repaired at global
-  route with 15 ps of margin, and the repair stage repairs only where the
-  extracted wires leave a miss; this chain has not yet run to its end.
+- The chain routes the whole design twice. Hold repaired at global route
+  with 15 ps of margin (commit 4027318) did not spare the second route in
+  run B11: on the extracted wires 135 endpoints at FF fell under 10 ps, most
+  of them scan shift paths in the column stripes whose leaf clock skew the
+  global route's estimate misjudged, and 3 spare flops that the clock move
+  puts onto leaf nets after that repair (worst -3.1 ps), so the repair stage
+  repaired and the whole design was routed again (59 min, 44.1 GB peak on 8
+  threads). Nothing else large can run beside that route on this machine's
+  47 GB. The 15 ps margin cost 4,940 hold buffers, which took the spares
+  from 1.95% to 1.88% of instances; neither the margin nor the clock move's
+  place in the chain has been changed back or tried otherwise since.
 - `flow/route_check.py` exits 0 after printing `ROUTE CHECK FAIL`; every
   caller reads its verdict line instead. Its exit status stays as it is
   until the route stages are rebuilt, since the script is an input of the
