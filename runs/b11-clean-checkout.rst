@@ -151,3 +151,53 @@ spare distance (92 clusters, 2,116 cells, 1.88% of 112,336 instances,
 farthest of 2,890,708 row sites 17.5 um); spare ties (4,048 of 4,048 tied
 inputs through M2 or above); SLVT share (19,953 of 112,325 standard cells,
 17.8%); the feed points (196 VDD and 168 VSS sources on 28 M7 straps each).
+
+Revision B on B11's final database
+----------------------------------
+
+``make revb-synth`` ran beside A's flow; ``make respin`` (4 threads) on
+A's final database rewired 11 spare cells and 23 nets, and its route in
+rounds converged for the first time: round 0 routed the 23 nets (149 s) and
+the route check found 13 markers between two objects; round 1 routed them
+with 13 nets of A again (36 nets, 155 s), 1 marker; round 2 (37 nets with
+14 of A, 158 s) checked clean (``RESPIN ROUNDS PASS: round 2 checked
+clean``), in about 24 minutes. ``make respin-check``: the XOR of every GDS
+layer through M1 and the macro placements passed (``BASE LAYERS PASS: 21
+layers identical``), 11 spares rewired (at most 30), 38 touched nets
+changed and every other net and section identical, route check clean.
+
+``signoff run signoff/motion_estimator_revb.toml --record -j 12`` on B's
+database failed two checks:
+
+- frozen, item layer/M1: 11 changes, each a new VIA12 on a rewired spare
+  pin, for example ``u_core_crossing.pad_wait`` at (94.149, 36.333) um. A
+  VIA12's bottom enclosure is on M1, so the check counts the new cut as a
+  change of M1, although the merged M1 shapes are the same (the XOR above)
+  and V1 is a layer that a metal-only revision changes. The check cannot
+  express that, so the item stands in ``signoff/pending`` with a reason
+  that starts with ``tool:``, and the XOR stands in for it. The other 8
+  items pass.
+- drc: 16 markers of V1.M2.EN.2 (enclosure of V1 by M2 on one side, 5 nm),
+  each one 18 nm V1 cut, all in the area of the rewired spares and nets. The
+  respin's stand-in pins are 18 nm tall M2 around the cut, and the router's
+  checker in the rounds read those, not the M2 that the final stage draws;
+  the cut-by-cut cause is not yet traced. This is a real miss of B's layout
+  and stands in ``signoff/pending`` with its figure.
+
+Every other check of B that had ended passed, among them rtl and equiv
+against the patched RTL, bench (16 of 16), gatesim (24 items), slack,
+electrical, clocks, ir, power and lvs (``runs/b11-signoff-revb.log``, the
+run's output up to the point where this record was written: routing,
+faults and record had not ended, so the run has no verdict line there).
+Revision B is not signed off.
+
+Not done in B11
+---------------
+
+- ``make signoff`` did not reach its last line: after B's sign-off it runs
+  B's own checks, the layout picture and the views, and the session's
+  runs were stopped before B's own checks ended. The layout picture was
+  made separately with ``make layout-picture`` from A's final database.
+- The hand-off views of this revision A were not written.
+- B's 16 V1.M2.EN.2 markers were not traced or fixed, and B's sign-off was
+  not run again with the pending rows.

@@ -27,9 +27,13 @@ locked limits beside it, so that run's lock check had nothing to compare;
 `signoff run signoff/motion_estimator.toml --only lock` in this checkout
 passes (the locked files are unchanged).
 
-Revision B, the metal-only respin, is **not signed off**: its respin on run
-B11's final database, which `make signoff` starts after A's own checks, has
-no result in this commit (see the open items).
+Revision B, the metal-only respin, is **not signed off**. Its respin on run
+B11's final database rewires 11 spare cells and 23 nets, and its route in
+rounds checked clean in round 2; the XOR of every layer through M1 against
+A is empty. Its whole `signoff` run failed two checks: frozen, which counts
+each of the 11 new VIA12 cuts as a change of M1 (a `tool:` row in
+`signoff/pending`; the XOR stands in), and drc, 16 markers of V1.M2.EN.2
+at V1 cuts in the area of the rewired nets (a real miss, in `signoff/pending` with its figure).
 There is no release 1.0.
 
 ## Targets and results
@@ -64,16 +68,16 @@ views and the configured macro power, so they are estimates.
 - Revision A's sign-off run (B11) ran inside `make signoff`, which then
   went on to revision B; the target as a whole has not reached its last
   line (`MAKE SIGNOFF PASS` needs B signed off too).
-- Revision B is not signed off. Its patched RTL and bench pass (the
-  function group of its sign-off configuration passes: bench 16 of 16,
-  coverage, mutants, run B9), and each revision's bench fails on the other's
-  RTL at the corner test. Its respin on run B10's database rewires 11 spare
-  cells and 23 nets, but the route check after the scratch route still finds
-  corner-spacing pairs between a rewired net and a held neighbour (12 in the
-  first round and 7 in the second, run B10), and the rounds that route such neighbours again had not
-  converged when the machine shut down (round 2 was routing; in the
-  attempt before, round 2 routed clean), so the whole
-  `signoff/motion_estimator_revb.toml` has not run on this revision A.
+- Revision B is not signed off (run B11): 16 markers of V1.M2.EN.2
+  (enclosure of V1 by M2 on one side, 5 nm) at V1 cuts among the rewired nets, whose
+  cause is not yet traced; the respin's stand-in pins are 18 nm tall M2 and
+  the route check in the rounds reads them, not the final M2. Its frozen
+  check cannot pass a metal-only change that adds VIA12 cuts, since it
+  counts them as M1 changes (`tool:` row in `signoff/pending`); the XOR of
+  the GDS layers through M1 (`make respin-check`) stands in and passes.
+  Its patched RTL, bench (16 of 16), rtl and equiv against the patched RTL,
+  slack, electrical and clocks pass in that run, and each revision's bench
+  fails on the other's RTL at the corner test.
 - No release 1.0: it needs one `make signoff` run with `SIGNOFF PASS` for
   both revisions.
 - Two module mutants survive. Mutant 101 (`u_padding.advance` stuck at 1 in
