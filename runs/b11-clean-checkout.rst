@@ -167,7 +167,8 @@ layers identical``), 11 spares rewired (at most 30), 38 touched nets
 changed and every other net and section identical, route check clean.
 
 ``signoff run signoff/motion_estimator_revb.toml --record -j 12`` on B's
-database failed two checks:
+database ended in ``SIGNOFF FAIL motion_estimator_revb: 25 passed; failed:
+frozen, routing, drc``:
 
 - frozen, item layer/M1: 11 changes, each a new VIA12 on a rewired spare
   pin, for example ``u_core_crossing.pad_wait`` at (94.149, 36.333) um. A
@@ -183,21 +184,28 @@ database failed two checks:
   checker in the rounds read those, not the M2 that the final stage draws;
   the cut-by-cut cause is not yet traced. This is a real miss of B's layout
   and stands in ``signoff/pending`` with its figure.
+- routing, item rules: 61 markers of Min Area on M2 on 25 nets, 24 of them
+  among the 37 nets that the respin's last round routed (the first at the
+  place of a V1.M2.EN.2 marker); small M2 pieces at the respin's VIA12
+  spots are the likely cause, not yet traced, and stand in
+  ``signoff/pending``. Opens, shorts, the die edge and the top layer pass.
 
-Every other check of B that had ended passed, among them rtl and equiv
-against the patched RTL, bench (16 of 16), gatesim (24 items), slack,
-electrical, clocks, ir, power and lvs (``runs/b11-signoff-revb.log``, the
-run's output up to the point where this record was written: routing,
-faults and record had not ended, so the run has no verdict line there).
+Every other check of B that applied passed, among them rtl and equiv against the patched
+RTL, bench (16 of 16; 2,139 cycles per block on the workload), gatesim (24
+items), slack (setup +17.0 ps at SS, hold +2.1 ps at FF, as A), electrical,
+clocks, ir, power, lvs and the goals (``runs/b11-signoff-revb.log``).
 Revision B is not signed off.
 
 Not done in B11
 ---------------
 
 - ``make signoff`` did not reach its last line: after B's sign-off it runs
-  B's own checks, the layout picture and the views, and the session's
-  runs were stopped before B's own checks ended. The layout picture was
+  B's own checks, the layout picture and the views, and it was stopped by
+  hand during B's own checks to land this record. By then
+  ``make respin-timing`` had passed at SS in func (worst setup 510.2 ps,
+  hold 16.6 ps on the new paths), at FF in func (797.1 ps, 42.8 ps) and at
+  SS in shift; the rest of B's own checks did not run. The layout picture was
   made separately with ``make layout-picture`` from A's final database.
 - The hand-off views of this revision A were not written.
-- B's 16 V1.M2.EN.2 markers were not traced or fixed, and B's sign-off was
-  not run again with the pending rows.
+- B's 16 V1.M2.EN.2 and 61 Min Area markers were not traced or fixed, and
+  B's sign-off was not run again with the pending rows.

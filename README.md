@@ -30,7 +30,8 @@ passes (the locked files are unchanged).
 Revision B, the metal-only respin, is **not signed off**. Its respin on run
 B11's final database rewires 11 spare cells and 23 nets, and its route in
 rounds checked clean in round 2; the XOR of every layer through M1 against
-A is empty. Its whole `signoff` run failed two checks: frozen, which counts
+A is empty. Its whole `signoff` run ended in `SIGNOFF FAIL` on three checks: routing,
+61 Min Area markers on M2 on nets that the respin routed; frozen, which counts
 each of the 11 new VIA12 cuts as a change of M1 (a `tool:` row in
 `signoff/pending`; the XOR stands in), and drc, 16 markers of V1.M2.EN.2
 at V1 cuts in the area of the rewired nets (a real miss, in `signoff/pending` with its figure).
@@ -68,7 +69,8 @@ views and the configured macro power, so they are estimates.
 - Revision A's sign-off run (B11) ran inside `make signoff`, which then
   went on to revision B; the target as a whole has not reached its last
   line (`MAKE SIGNOFF PASS` needs B signed off too).
-- Revision B is not signed off (run B11): 16 markers of V1.M2.EN.2
+- Revision B is not signed off (run B11): 61 Min Area markers on M2 on 25
+  nets, 24 of them routed by the respin, and 16 markers of V1.M2.EN.2
   (enclosure of V1 by M2 on one side, 5 nm) at V1 cuts among the rewired nets, whose
   cause is not yet traced; the respin's stand-in pins are 18 nm tall M2 and
   the route check in the rounds reads them, not the final M2. Its frozen
