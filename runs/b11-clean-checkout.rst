@@ -202,9 +202,10 @@ Not done in B11
 - ``make signoff`` did not reach its last line: after B's sign-off it runs
   B's own checks, the layout picture and the views, and it was stopped by
   hand during B's own checks to land this record. By then
-  ``make respin-timing`` had passed at SS in func (worst setup 510.2 ps,
-  hold 16.6 ps on the new paths), at FF in func (797.1 ps, 42.8 ps) and at
-  SS in shift; the rest of B's own checks did not run. The layout picture was
+  ``make respin-timing`` had passed at SS in func (worst setup 113.6 ps,
+  hold 42.8 ps on the new paths), at FF in func (510.2 ps, 16.6 ps) and at
+  SS in shift (797.1 ps, 42.8 ps); FF in shift was cut off by the stop (its
+  log has no verdict), and the rest of B's own checks did not run. The layout picture was
   made separately with ``make layout-picture`` from A's final database.
 - The hand-off views of this revision A were not written.
 - B's 16 V1.M2.EN.2 and 61 Min Area markers were not traced or fixed, and
