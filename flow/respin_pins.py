@@ -86,38 +86,68 @@ for net, iterm, boxes in open_pins:
 # router's access point. The cell is 108 nm square at least, and its pin's
 # length where longer, so that a VIA23 on its pin lies inside it, as the
 # router requires of a cell's access.
+#
+# Every pin is 40 nm long at least. The via's own M2 (28 x 18 nm) is under M2's
+# minimum area (0.000666 um2, 37 nm at 18 nm wide) and encloses the cut by
+# exactly 5 nm, which V1.M2.EN.2 counts as too little; where the router reached
+# such a pin by a VIA23 straight over the cut, no wire added to it (run B11: all
+# 61 Min Area markers on M2 and all 16 V1.M2.EN.2 markers of revision B's
+# sign-off lay on 28 nm stand-ins).
 m3_tracks = sorted(block.findTrackGrid(tech.findLayer("M3")).getGridX())
 half = 54
+min_span = 40
+short_pins = []
 
 
 def pin_span(net, x, y):
     index = bisect.bisect_left(m3_tracks, x)
     nearby = sorted(m3_tracks[max(0, index - 1):index + 1], key=lambda track: abs(track - x))
-    # Spans to try, shortest first: the enclosure alone where an M3 track
-    # crosses it, then to each nearby track, then up to 36 nm past it, since a
+    # Spans to try, shortest first: the minimum span on either side where an
+    # M3 track crosses the enclosure, then to each nearby track, then up to 36 nm past it, since a
     # pin end that runs past a diagonal neighbour's corner meets it side by
     # side instead of corner to corner.
-    spans = [(14, 14)] if abs(nearby[0] - x) <= 14 else []
+    long_side = min_span - 14
+    spans = [(14, long_side), (long_side, 14)] if abs(nearby[0] - x) <= 14 else []
     for track in nearby:
         for more in range(0, 45, 9):
             if track > x:
-                spans.append((14, max(14, track + 9 + more - x)))
+                spans.append((14, max(long_side, track + 9 + more - x)))
             else:
-                spans.append((max(14, x - (track - 9 - more)), 14))
+                spans.append((max(long_side, x - (track - 9 - more)), 14))
+    # Then longer spans from the via itself, where a shorter one ends beside
+    # the corner of a shape on the next track.
+    for more in range(9, 45, 9):
+        spans += [(14, long_side + more), (long_side + more, 14)]
+    # Last, a span that runs on to the end of a stand-in of the same net on the
+    # same track, so that the two become one piece of M2 (two pins of a net
+    # 54 nm apart leave no room for a clear span of their own).
+    on_track = [other for other in enclosures[net] + spans_of[net] if other[1] == y - 9 and other[3] == y + 9]
+    for other in sorted(on_track, key=lambda other: abs(other[0] + other[2] - 2 * x)):
+        if x + 14 < other[0] <= x + 120:
+            spans.append((14, other[0] - x))
+        elif x - 120 <= other[2] < x - 14:
+            spans.append((x - other[2], 14))
     for left, right in spans:
         box = (x - left, y - 9, x + right, y + 9)
+        joined = [other for other in on_track if other[0] <= box[2] and box[0] <= other[2]]
+        ignore = enclosures[net] + joined
         # End to end more than 31 nm: the line end's keep-out reaches 31 nm
         # ahead and counts a shape that touches its edge (run B10).
-        if (shapes.clear("M2", grow(box, 32, 18), ignore=enclosures[net])
-                and shapes.corner_clear(box, ignore=enclosures[net])):
+        if (shapes.clear("M2", grow(box, 32, 18), ignore=ignore)
+                and shapes.corner_clear(box, ignore=ignore)):
             # Later pins keep their spacing to this one's M2 as well, and
             # flow/respin_final.tcl draws the whole span.
             shapes.record(tech.findLayer("M2"), box)
+            spans_of[net].append(box)
             return left, right
+    # No span is clear: the enclosure alone, which sign-off's Min Area and
+    # V1.M2.EN.2 may flag; counted in the last line.
+    short_pins.append((net, x, y))
     return 14, 14
 
 
 enclosures = collections.defaultdict(list)
+spans_of = collections.defaultdict(list)
 for net, iterm, x, y, *_ in vias:
     enclosures[net.getName()].append((x - 14, y - 9, x + 14, y + 9))
 spans = [pin_span(via[0].getName(), via[2], via[3]) for via in vias]
@@ -162,4 +192,7 @@ with open(f"{out}/respin_vias.txt", "w") as listing:
 
 odb.write_def(block, f"{out}/respin_scratch.def")
 print(f"PINS PASS: {len(nets)} nets, {sum(via[4] == 'kept' for via in vias)} VIA12 of A kept, "
-      f"{sum(via[4] == 'new' for via in vias)} new, {on_m2} pins with M2 of their own")
+      f"{sum(via[4] == 'new' for via in vias)} new, {on_m2} pins with M2 of their own, "
+      f"{len(short_pins)} stand-ins under {min_span} nm (no clear span)")
+for net, x, y in short_pins:
+    print(f"Short stand-in: {net} at ({x / dbu:.3f}, {y / dbu:.3f}) um")
