@@ -57,9 +57,10 @@ the block's outstanding reads when it asserts.
 
 The tree figures below are what the sibling engines must be balanced
 against.
-They come from ``scripts/clock_report.tcl`` on the extracted wires of the
-final database of run B8 (``make own-checks``), counted from the clock port
-to each register's clock pin and each macro's clock pin.
+They come from ``scripts/clock_report.tcl`` on the extracted wires of
+revision A's final database of run B11 (``make own-checks``), counted from
+the clock port to each register's clock pin and each macro's clock pin.
+Revision B has the same tree, since its respin adds no cell and moves none.
 
 .. list-table::
    :header-rows: 1
@@ -71,27 +72,28 @@ to each register's clock pin and each macro's clock pin.
      - Skew (ps)
    * - ``clk``, SS
      - 17,065 and 11 macros
-     - 274.7 / 313.9 / 335.3
-     - 283.9 to 335.1
-     - 60.6
+     - 283.8 / 313.0 / 335.3
+     - 283.8 to 335.3
+     - 51.5
    * - ``clk``, FF
      - 17,065 and 11 macros
-     - 198.9 / 220.0 / 246.2
-     - 204.3 to 238.8
-     - 47.3
+     - 202.6 / 219.1 / 243.0
+     - 204.5 to 233.3
+     - 40.4
    * - ``pclk``, SS
      - 516
-     - 103.7 / 106.2 / 111.2
+     - 104.0 / 106.4 / 112.0
      - none
-     - 7.4
+     - 8.0
    * - ``pclk``, FF
      - 516
-     - 65.3 / 67.7 / 71.5
+     - 65.5 / 67.9 / 71.9
      - none
-     - 6.2
+     - 6.4
 
 The port budgets count from the mean, and every register behind a port lies
-within 16 ps of it at both corners.
+within 16 ps of it at both corners (329 port registers on ``clk``, worst
+15.9 ps at FF; 452 on ``pclk``, worst 5.4 ps at SS).
 
 Scan
 ----
@@ -143,9 +145,12 @@ with the run that made it.
 Signal routing stays on M2 to M7, and M8 and above are free over the block
 apart from those straps.
 
-The block draws about 50 mW in its macros (5 mW per window macro, 3 mW per
-staging macro, 4 mW for the current-block macro, all estimates) plus its
-logic.
+The block draws 117.3 mW at SS on the workload (run B11, the signoff
+command's power check), 81.2 mW of it in the macros as sign-off counts their
+configured power (5 mW per window macro, 3 mW per staging macro and 4 mW for
+the current-block macro in the limits); that share is an estimate.
+The drop at the feed points above was 1.65% of VDD and 2.06% of VSS in the
+same run.
 Estimates
 ---------
 

@@ -131,9 +131,12 @@ def pin_span(net, x, y):
         box = (x - left, y - 9, x + right, y + 9)
         joined = [other for other in on_track if other[0] <= box[2] and box[0] <= other[2]]
         ignore = enclosures[net] + joined
-        # End to end more than 31 nm: the line end's keep-out reaches 31 nm
-        # ahead and counts a shape that touches its edge (run B10).
-        if (shapes.clear("M2", grow(box, 32, 18), ignore=ignore)
+        # End to end 40 nm at least: the line end's keep-out reaches 31 nm
+        # ahead and 12.5 nm to the sides and counts a shape that touches its
+        # edge (run B10), and the router still marked a Lef58EolKeepOut between
+        # a 40 nm pin and a VIA23's M2 that ended 32 nm from it (run B12's
+        # first round 0).
+        if (shapes.clear("M2", grow(box, 40, 18), ignore=ignore)
                 and shapes.corner_clear(box, ignore=ignore)):
             # Later pins keep their spacing to this one's M2 as well, and
             # flow/respin_final.tcl draws the whole span.

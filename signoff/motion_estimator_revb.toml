@@ -20,6 +20,26 @@ gds = "$revb/9_revb.gds"
 start = "build/backend/8_final.odb"
 keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V0", "M1"]
+# The 11 nets that revision B joins to an output pin without a VIA12 in
+# revision A (flow/respin_pins.py lists them as "new" in respin_vias.txt): the
+# new VIA12's cut is on V1, and its M1 enclosure lies on the pin's own M1, but
+# the check counts the via as a change of layer M1. The merged M1 shapes of both
+# revisions are compared by scripts/xor_base_layers.py (make respin-check),
+# which must find every layer through M1 identical.
+except = [
+  "u_core_crossing.clear_pad_wait",
+  "u_core_crossing.pad_wait",
+  "u_core_crossing.pad_wait_kept",
+  "u_core_crossing.pad_wait_set",
+  "u_core_crossing.pad_wait_sticky_next",
+  "u_registers.apb_prdata_9_next",
+  "u_registers.snapshot_capture_n",
+  "u_registers.snapshot_pad_wait_next",
+  "u_registers.snapshot_pad_wait_select",
+  "u_registers.status_pad_wait",
+  "u_registers.status_pad_wait_enable_n",
+]
+reason = "a new VIA12 on a rewired output pin adds a V1 cut, which a metal-only revision may add; M1 itself is unchanged, as the XOR of every layer through M1 shows"
 
 [[goal]]
 figure = "cells_added"
