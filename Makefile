@@ -117,11 +117,11 @@ REVB_CONFIG := signoff/motion_estimator_revb.toml
 signoff: $(BACKEND)/8_final.gds
 	status=0; \
 	signoff run $(CONFIG) --record -j $(JOBS) 2>&1 | tee build/signoff.log; \
-	tail -1 build/signoff.log | grep -qx 'SIGNOFF PASS' || status=1; \
+	tail -1 build/signoff.log | grep -q '^SIGNOFF PASS ' || status=1; \
 	$(MAKE) own-checks 2>&1 | tee build/own_checks.log || status=1; \
 	$(MAKE) revb-synth respin 2>&1 | tee build/respin.log || status=1; \
 	signoff run $(REVB_CONFIG) --record -j $(JOBS) 2>&1 | tee build/signoff_revb.log; \
-	tail -1 build/signoff_revb.log | grep -qx 'SIGNOFF PASS' || status=1; \
+	tail -1 build/signoff_revb.log | grep -q '^SIGNOFF PASS ' || status=1; \
 	$(MAKE) revb-own-checks 2>&1 | tee build/revb_own_checks.log || status=1; \
 	$(MAKE) layout-picture views || status=1; \
 	if [ $$status -eq 0 ]; then echo "MAKE SIGNOFF PASS"; else echo "MAKE SIGNOFF FAIL"; fi; \
