@@ -179,3 +179,13 @@ Area is the standard-cell and macro area from the placer.
      - 0 router markers; routing check and deck clean
      - 30,882
      - `b11-clean-checkout.rst`
+   * - B12
+     - 07fdb2b
+     - ``make signoff`` in B11's clone (A's database up to date, not rebuilt): revision B respun with 40 nm stand-in pins (rounds 14, 1, 0 markers); SIGNOFF PASS for both revisions, both sets of own checks pass, views of both; the target's last line read FAIL (exact-line match of the verdict, fixed in 8b6768b)
+     - +17.0
+     - 0.0
+     - +2.1 (FF)
+     - none
+     - 0 router markers; routing check and deck clean on both revisions
+     - 30,882
+     - `b12-revb-release.rst`

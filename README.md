@@ -17,31 +17,41 @@ candidate column stripes below the macro row. The picture colours the cells
 of each unit, draws the clock trunk and the tree's roots, and marks the pin
 groups on the edges.
 
-Revision A is **signed off**: run B11 ran `make signoff` in a clean clone
-of commit 4027318 with an empty `build/` on a new machine, and its whole
-`signoff` run of revision A ended in `SIGNOFF PASS` (28 checks passed; not
-applicable: lock, frozen, antenna, rebuilt, levels, record), followed by
-`OWN CHECKS PASS` from `make own-checks` ([runs/b11-clean-checkout.rst](runs/b11-clean-checkout.rst),
-[runs/b11-signoff.log](runs/b11-signoff.log)). The clone held no copy of the
-locked limits beside it, so that run's lock check had nothing to compare;
-`signoff run signoff/motion_estimator.toml --only lock` in this checkout
-passes (the locked files are unchanged).
+Both revisions are **signed off**. Run B12 ran `make signoff JOBS=12` at
+commit 07fdb2b in the clone of run B11, in which revision A had been built
+from a clean checkout of commit 4027318; no input of A's flow changed between
+those commits, so A's final database was B11's and was not built again. In
+that one run the whole `signoff` run of revision A ended in `SIGNOFF PASS`
+(28 checks passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+record), `make own-checks` in `OWN CHECKS PASS`, the whole `signoff` run of
+revision B in `SIGNOFF PASS` (28 checks passed; not applicable: lock,
+antenna, rebuilt, levels, faults, record), and `make revb-own-checks` in
+`REVB OWN CHECKS PASS`; the views of both revisions were written
+([runs/b12-revb-release.rst](runs/b12-revb-release.rst),
+[runs/b12-signoff.log](runs/b12-signoff.log),
+[runs/b12-signoff-revb.log](runs/b12-signoff-revb.log)). The run of B11 is
+recorded in [runs/b11-clean-checkout.rst](runs/b11-clean-checkout.rst). The
+clones held no copy of the locked limits beside them, so the lock check had
+nothing to compare there; `signoff run signoff/motion_estimator.toml --only
+lock` in this checkout passes (the locked files are unchanged).
 
-Revision B, the metal-only respin, is **not signed off**. Its respin on run
-B11's final database rewires 11 spare cells and 23 nets, and its route in
-rounds checked clean in round 2; the XOR of every layer through M1 against
-A is empty. Its whole `signoff` run ended in `SIGNOFF FAIL` on three checks: routing,
-61 Min Area markers on M2 on nets that the respin routed; frozen, which counts
-each of the 11 new VIA12 cuts as a change of M1 (a `tool:` row in
-`signoff/pending`; the XOR stands in), and drc, 16 markers of V1.M2.EN.2
-at V1 cuts in the area of the rewired nets (a real miss, in `signoff/pending` with its figure).
-There is no release 1.0.
+Revision B is the metal-only respin of A's final database: 11 spare cells
+and 23 nets rewired, every instance and every layer through M1 as in A (the
+XOR of the GDS layers through M1 is empty), routed in three checked rounds.
+Its frozen check lists the 11 nets that gain a new VIA12 on an output pin
+under `frozen.except`, with the XOR standing behind them.
+
+There is no release 1.0 yet: in run B12 every part of `make signoff` passed,
+but the target's own last line read `MAKE SIGNOFF FAIL`, since it matched the
+signoff verdict line exactly and that line goes on with the design's name and
+the counts; commit 8b6768b matches the line's start instead.
 
 ## Targets and results
 
 Revision A, run B11: `make signoff` from a clean checkout (commit 4027318),
 revision A's flow to GDS on 8 threads, the whole `signoff` run with
-`--record` and `make own-checks` on its final database.
+`--record` and `make own-checks` on its final database. Run B12's sign-off of
+the same database gave the same figures.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
@@ -59,39 +69,51 @@ revision A's flow to GDS on 8 threads, the whole `signoff` run with
 | Spares | about 2% of instances, 20 um from every site | 1.88% (92 clusters, 2,116 cells of 112,336 instances; the 4,940 hold buffers of the global route's repair took it from 1.95%); farthest row site 17.5 um; all 4,048 tied inputs on routed nets on M2 or above | B11, scripts/spare_distance.py, scripts/spare_ties.py |
 | Function | bench, coverage, mutants | 11 bench runs pass on the RTL and on both netlists (22 gate-level items); lines 99.9%, branches 99.7%; mutants 30 of 30 and 18 of 20 | B11, signoff |
 
+Revision B, run B12 (commit 07fdb2b), against the same targets: setup +17.0
+ps at SS, +154.2 at TT, +216.9 at FF; hold +21.7, +15.9 and +2.1 ps; slew at
+most 301.4 ps; clock slew 46.5 ps; port registers within 15.9 ps of the mean;
+IR drop 1.64% on VDD and 2.06% on VSS; 117.2 mW; 2,139 cycles per block on
+the workload (A: 2,128; the cause of the 11 cycles was not traced), 1,278
+interior; 101,316 cells synthesized from the patched RTL;
+798,834 um of wire on 112,208 signal nets; no router marker, routing check
+and deck clean; cells added, removed, resized and moved 0, 11 spares
+rewired. The new paths, timed alone by `make respin-timing`: worst setup
+113.6 ps and hold 42.9 ps at SS in func, 510.2 and 16.7 ps at FF in func,
+797.0 and 42.9 ps at SS in shift, 895.7 and 16.7 ps at FF in shift.
+
 The runs are listed in [runs/index.rst](runs/index.rst), and the figures
-that run B11's sign-off recorded are in [runs/signoff.csv](runs/signoff.csv).
+that run B12's two sign-off runs recorded are in [runs/signoff.csv](runs/signoff.csv).
 Timing and power that involve the fakeram macros rest on their typical-only
 views and the configured macro power, so they are estimates.
 
 ## Open items
 
-- Revision A's sign-off run (B11) ran inside `make signoff`, which then
-  went on to revision B; the target as a whole has not reached its last
-  line (`MAKE SIGNOFF PASS` needs B signed off too).
-- Revision B is not signed off (run B11): 61 Min Area markers on M2 on 25
-  nets, 24 of them routed by the respin, and 16 markers of V1.M2.EN.2
-  (enclosure of V1 by M2 on one side, 5 nm) at V1 cuts among the rewired nets, whose
-  cause is not yet traced; the respin's stand-in pins are 18 nm tall M2 and
-  the route check in the rounds reads them, not the final M2. Its frozen
-  check cannot pass a metal-only change that adds VIA12 cuts, since it
-  counts them as M1 changes (`tool:` row in `signoff/pending`); the XOR of
-  the GDS layers through M1 (`make respin-check`) stands in and passes.
-  Its patched RTL, bench (16 of 16), rtl and equiv against the patched RTL,
-  slack, electrical and clocks pass in that run, and each revision's bench
-  fails on the other's RTL at the corner test.
-- No release 1.0: it needs one `make signoff` run with `SIGNOFF PASS` for
-  both revisions.
+- No `make signoff` has been run from a fresh clone of the release commit.
+  Runs B12 and B13 ran it in the clone of run B11, whose revision A was
+  built from a clean checkout of commit 4027318; A's flow inputs did not
+  change since, so `make` reused that database (3 h 39 min to rebuild on
+  the machine of B11).
+- Revision B's frozen check excepts the 11 nets that gain a new VIA12
+  (`frozen.except` in `signoff/motion_estimator_revb.toml`), since the check
+  counts a VIA12's cut as a change of M1. A change of M1 on those 11 nets
+  would pass that check; the XOR of every GDS layer through M1
+  (`scripts/xor_base_layers.py`, in `make respin-check`) covers them and
+  passes in B12.
+- The respin's stand-in pins are sized by the project's own reading of the
+  M2 rules (40 nm at least, 40 nm end to end, 20 nm at corners); the
+  router's checker in the rounds does not judge the pins' own shapes, so a
+  miss there shows first in sign-off's routing and drc checks (as in B11).
 - Two module mutants survive. Mutant 101 (`u_padding.advance` stuck at 1 in
   the logic of `stage4_flip`) is equivalent, and the bench says why beside
   the cube run. Mutant 103 (`u_apb_reset_return.first_stage` never reset)
   only delays the register file's return from an APB reset by one `pclk`
   cycle, which the interface allows, so the bench cannot tell it apart.
 - The rtl check proves every compare point but two sums of the padding unit
-  (`line_sum[10]` and `line_sum[22]`), which rest on 20,000 random cycles.
-- CI takes 27 to 55 minutes against an aim of 20 (1,596 s for `.ci/run`
-  on a clean clone of commit cf167dc with an empty HOME on the machine of
-  run B11, beside that run's synthesis and placement; 3,295 s on commit
+  (`line_sum[10]` and `line_sum[22]`), which rest on 20,000 random cycles
+  (run B12, revision A; on revision B only `line_sum[10]` of 53,428 points).
+- CI takes 27 to 55 minutes against an aim of 20 (1,646 s for `.ci/run`
+  on a clean clone of commit 28ec8c6 with an empty HOME, beside run B12's
+  respin; 1,596 s on commit cf167dc beside run B11's synthesis and placement; 3,295 s on commit
   e351d37 on an earlier machine), most of it the timing-driven global
   placement of 101,000 cells. No check was dropped to shorten it.
 - Weaknesses of the route rounds (the clock move's and the respin's): the
@@ -155,7 +177,14 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
 | `make model-check` | the reference model against an independent reading of its arithmetic |
 
 `build/` is a plain folder in a fresh clone; every result is rebuilt from the
-committed files.
+committed files. Revision A: `make gds` builds its final database and GDS in
+`build/backend` (about 3 h 40 min on 8 threads), and `signoff run
+signoff/motion_estimator.toml` judges it. Revision B: `make revb-sources
+revb-synth respin` patches the sources under `build/revb/src`, synthesizes
+them and respins A's final database into `build/revb` (about 30 minutes;
+it needs A's database and never starts A's flow), and `signoff run
+signoff/motion_estimator_revb.toml` judges it. `make signoff` does all of
+it, with every own check and the views.
 
 ## RTL freeze
 
