@@ -182,8 +182,8 @@ and the SDC of mode ``func`` and mode ``shift``.
 The Liberty models are written without the SDC's driving cell on the inputs,
 so that the chip's own driver is not counted twice into every arc.
 Run B12 wrote both sets (``make signoff``); the fast model's clock-to-output
-of ``res_valid`` is 427 to 508 ps over its load table, against 688 to 865 ps
-in the slow model.
+of ``res_valid`` is 427 to 508 ps over the loads of the table's first
+row, against 688 to 865 ps in the slow model (revision A; B's differ by under 0.1 ps).
 
 Revision B
 ----------

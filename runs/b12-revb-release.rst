@@ -1,5 +1,5 @@
 Runs B12 and B13: revision B signed off, both revisions in one make signoff
-==========================================================================
+============================================================================
 
 Both runs were made in the clone of run B11 (a clean clone of commit 4027318
 with its own empty build folder under /var/cache), advanced by fast-forward to
@@ -145,5 +145,14 @@ Run B13, commit 8b6768b
 -----------------------
 
 The same target again at the commit with the corrected verdict lines, in the
-same clone, so that one run of ``make signoff`` ends in its own verdict.
-Its result is given below when it ends.
+same clone, so that one run of ``make signoff`` ends in its own verdict
+(1 h 48 min, 20.2 GB peak of one process). A's final database and B's
+respin were up to date and were not built again. ``SIGNOFF PASS
+motion_estimator: 28 passed``, ``OWN CHECKS PASS``, ``SIGNOFF PASS
+motion_estimator_revb: 28 passed``, ``REVB OWN CHECKS PASS`` (the same timing
+of the new paths, XOR, spare count, wiring, route check, both bad inputs and
+the cross benches as in B12), the layout picture and the views of both, and
+the last line ``MAKE SIGNOFF PASS``. The figures that both sign-off runs
+recorded are the same as B12's, value for value (``runs/signoff.csv``).
+
+Commit 8b6768b is release 1.0.

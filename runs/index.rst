@@ -189,3 +189,13 @@ Area is the standard-cell and macro area from the placer.
      - 0 router markers; routing check and deck clean on both revisions
      - 30,882
      - `b12-revb-release.rst`
+   * - B13
+     - 8b6768b
+     - ``make signoff`` in the same clone (A's database and B's respin up to date): SIGNOFF PASS for both revisions, both sets of own checks pass, views of both, ``MAKE SIGNOFF PASS``; release 1.0
+     - +17.0
+     - 0.0
+     - +2.1 (FF)
+     - none
+     - 0 router markers; routing check and deck clean on both revisions
+     - 30,882
+     - `b12-revb-release.rst`

@@ -41,10 +41,15 @@ XOR of the GDS layers through M1 is empty), routed in three checked rounds.
 Its frozen check lists the 11 nets that gain a new VIA12 on an output pin
 under `frozen.except`, with the XOR standing behind them.
 
-There is no release 1.0 yet: in run B12 every part of `make signoff` passed,
-but the target's own last line read `MAKE SIGNOFF FAIL`, since it matched the
-signoff verdict line exactly and that line goes on with the design's name and
-the counts; commit 8b6768b matches the line's start instead.
+**Release 1.0 is commit 8b6768b.** Run B13 ran `make signoff JOBS=12` at
+that commit in the same clone (A's database and B's respin up to date):
+`SIGNOFF PASS` for `motion_estimator` and for `motion_estimator_revb` (28
+checks each), `OWN CHECKS PASS`, `REVB OWN CHECKS PASS`, the views of both
+revisions, and the target's last line `MAKE SIGNOFF PASS`, in 1 h 48 min,
+with the same recorded figures as B12. In run B12 every part had passed too,
+but the target's own last line read `MAKE SIGNOFF FAIL`, since it matched
+the verdict line exactly; 8b6768b matches the line's start. No run has built
+revision A again from a fresh clone of 8b6768b (see the open items).
 
 ## Targets and results
 
