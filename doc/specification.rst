@@ -40,6 +40,9 @@ This gives about 1,270 cycles, so the engine keeps up with 45% margin,
 which covers the band waits at the top and bottom block rows.
 
 Two bench runs measure the block time with 500 cycles of read latency.
+The figures are those of sign-off's bench check on each revision's
+configuration (``signoff/motion_estimator.toml`` and
+``signoff/motion_estimator_revb.toml``), as in run B12.
 
 .. list-table::
    :header-rows: 1
@@ -47,16 +50,19 @@ Two bench runs measure the block time with 500 cycles of read latency.
    * - Bench run
      - Blocks
      - Counted from
-     - Cycles per block
+     - Cycles per block, revision A
+     - Cycles per block, revision B
      - Sign-off figure
    * - ``test=workload``
      - 132, in slices of block rows 0, 2, 60, 117 and 119, each starting at a face edge or corner
      - the first face start to the last result
      - 2,128
+     - 2,139
      - ``bench_cycles_per_block``
    * - ``test=interior``
      - 40, block row 60 from column 40 to 79
      - the first result to the last
+     - 1,278
      - 1,278
      - ``bench_cycles_per_block_interior``
 
@@ -69,6 +75,24 @@ reads, and the last 14 blocks of the row take about 1,215 because the window
 already holds the rest of the row.
 The third block still waits about 650 cycles for its columns, and that wait
 is counted too.
+
+Revision B's 11 extra cycles come from the bench's random read latency, not
+from the corner rule.
+The rule changes only the staging reads of the eight corner pieces of block
+rows 0 and 119 (from 64 fewer to 48 more a piece), and with a fixed latency
+(``+jitter=0`` and no beat gaps) both revisions take 1,983 cycles per block,
+revision B 37 cycles fewer in all.
+In the sign-off run the first corner pieces finish up to 65 cycles sooner,
+so at cycle 8,693 a strip burst goes out ahead of a refill burst and every
+later burst draws another latency.
+Rows 0 and 119, whose blocks wait on strip reads, then take 329 and 1,008
+cycles longer (the other rows change by 19 cycles at most), and the last
+block (119, 119) alone waits 1,867 cycles longer for its band.
+Over seeds 1 to 40 revision B takes 0.8 cycles per block fewer on average
+(standard deviation 3.7), and seed 1, which sign-off runs, gives the largest
+difference of the 40.
+These figures come from ``tests/cases/workload_spread.sh`` on the sources of
+release 1.0.
 
 N = 8 columns is the only count from 6 to 8 that divides the 32 dx values,
 so it is the only one that gives exactly 8,192 / N integer cycles with fixed
@@ -500,8 +524,91 @@ clear written then waits in the register file and is sent once that side
 is out of reset.
 A clear written during a core reset is dropped, because the core's reset
 has already cleared the sticky bits.
-Every crossing bound is one period of the receiving clock, set by
-``set_max_delay -ignore_clock_latency`` and checked in both modes.
+Every crossing is bounded to 1 ns (one ``clk`` period in functional mode)
+in both directions, set by ``set_max_delay -ignore_clock_latency`` and
+checked in both modes.
+
+In revision B the ``PAD_WAIT`` sample is the one crossing without a
+synchronizer, because the snapshot flop loads the core's sticky flop
+directly (section Sticky PAD_WAIT).
+A capture edge that meets a change of the sticky bit can leave the snapshot
+flop metastable.
+Nothing reads the snapshot flop before the next ``pclk`` edge, so it acts as
+the first stage of a two-flop synchronizer whose second stage is the
+``apb_prdata[9]`` flop, and both values it can settle to are correct.
+The handshake fixes the capture edge, counted from a request sent at
+``pclk`` edge P0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edge
+     - Time after the request
+   * - request toggle
+     - ``pclk`` P0
+     - 0
+   * - ``u_snapshot_sync`` first stage, then its output
+     - first and second ``clk`` edge after the toggle arrives
+     - 0 to 3 ns
+   * - response toggle, status hold registers loaded
+     - third ``clk`` edge
+     - 2 to 4 ns
+   * - ``u_response_sync`` first stage
+     - ``pclk`` P1
+     - 10 ns
+   * - ``u_response_sync`` output, ``snapshot_capture`` high
+     - ``pclk`` P2
+     - 20 ns
+   * - snapshot flops loaded, ``PAD_WAIT`` sampled
+     - ``pclk`` P3
+     - 30 ns
+   * - earliest STATUS read loads ``apb_prdata``
+     - ``pclk`` P4
+     - 40 ns
+
+The response always reaches the first stage at P1, so the capture is
+exactly 3 ``pclk`` cycles after the request.
+From the capture to the first read that uses it is one ``pclk`` cycle
+(10 ``clk`` cycles), and the next capture follows 16 ``pclk`` cycles later.
+The time left for the snapshot flop to settle is that cycle less the read
+path, at SS (0.63 V, 100 C) with 5 fF on each net in place of the routed
+wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the 10 ns ``pclk`` cycle
+     - SS
+   * - snapshot flop (``SDFHx1_ASAP7_75t_L``), ``CLK`` to ``QN``
+     - 104 ps
+   * - NOR2 and OR2 to the ``D`` pin of ``apb_prdata[9]``
+     - 134 ps
+   * - setup of ``apb_prdata[9]`` (``SDFHx1_ASAP7_75t_L``)
+     - 25 ps
+   * - setup uncertainty
+     - 30 ps
+   * - left to settle
+     - 9,707 ps
+
+The path from the snapshot flop back to its own ``D`` pin (AOI22 and AND2)
+leaves the same 9,707 ps, and 20 fF on every net still leaves 9,413 ps.
+A ``me_sync_bit`` in ``pclk`` leaves 9,886 ps by the same count, so the
+sample gets 98% of the settling time of every other synchronizer there.
+The Liberty gives no metastability data, so we take a settling time
+constant of 100 ps, about the flop's own clock-to-output, and keep 100 ps
+of the cycle for skew between the two ``pclk`` leaves.
+With a capture window of about 40 ps (setup 25 ps, hold 14 ps), one capture
+every 16 ``pclk`` cycles (6.25 MHz) and at most two changes of the sticky
+bit per APB write (10^8 a second), at most 25 captures a second meet a
+change, and one in e^96 (about 5 x 10^41) of them is still unsettled at the
+read.
+The sample would fail more than once in 30 years only if the time constant
+were over 400 ps.
+The times and the SS figures come from ``tests/cases/pad_wait_settling.sh``
+on the sources of release 1.0, which runs revision B's testbench (its
+``test=apb_clear`` loads a STATUS read 10 ns after a capture) and OpenSTA on
+the read path as the respin wires it.
 
 Floorplan
 ---------
@@ -560,6 +667,97 @@ The budget is about 150 ps for the root and trunk, 80 ps for the branch and
 The macros' clock pins are hung on the register tree after it is built.
 Clock gates sit at a branch level in place of a buffer, and gated branches
 are balanced against free ones after the tree.
+The tree builder leaves a few registers on nets of its upper levels, beside
+the next level's buffers.
+Each is moved onto the nearest leaf buffer of the same net right after the
+tree is built, so that the scan order and every hold repair see it where it
+stays.
+
+Hold repair and one route
+-------------------------
+
+Hold is repaired after the tree on the placement's estimate and again at
+global route, so that the wires of the one detailed route leave nothing to
+repair.
+A repair after detailed routing adds cells whose nets need wires, and the
+only way that has routed them clean here is a second route of the whole
+design (an hour and 44 GB on 8 threads), so the repair stage on extracted
+wires repairs only when those wires leave a setup, hold or slew miss.
+Hold is judged with the inputs launched 20 ps early, as sign-off may launch
+them from another reference register.
+
+The global route's estimate and the extracted wires disagree by a different
+amount for each kind of path, so the margin at global route is set by
+class.
+A scan flop is classed by what drives its SI: a ``scan_in`` port, a flop on
+the same leaf net, or a flop on another leaf.
+Every other endpoint is a data path.
+The table gives, for the endpoints that were within 10 ps of their margin at
+global route in run B15, how much hold slack at FF they lost on the
+extracted wires (inputs 20 ps early).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Margin (ps)
+     - Endpoints
+     - Mean loss (ps)
+     - Worst loss (ps)
+     - Worst slack after (ps)
+   * - scan-in hop
+     - 25
+     - 0 (all 9 above 35 ps)
+     -
+     -
+     -
+   * - shift hop within a leaf
+     - 10
+     - 9,002
+     - 0.6
+     - 5.1
+     - 10.1
+   * - shift hop across leaves
+     - 18
+     - 276
+     - 0.8
+     - 9.7
+     - 12.4
+   * - data path
+     - 10
+     - 300
+     - 1.4
+     - 16.2
+     - 0.9
+
+The repair runs with the data margin, and a scan flop of another class gets
+the difference as extra hold uncertainty on its clock pin.
+That pin also captures the flop's D, so a flop within a leaf keeps the data
+margin, and a flop across leaves or behind a port gives its D paths the
+larger margin too.
+The worst data loss was a window macro's ``ce_in`` (17.1 ps at global route,
+0.9 ps extracted).
+Over all endpoints under 40 ps the scan-in hops lost up to 44.5 ps (from
+53.1 ps at global route), because the first flop of a chain can lie far
+from its port, so that class keeps a margin above the others even though
+none of its hops came near it.
+
+Threshold voltages
+------------------
+
+Synthesis and repair use LVT, RVT and SLVT, and the clock tree's cells are
+SLVT.
+An SLVT cell leaks about 6.4 times what its LVT flavour does at SS (304.6
+against 47.4 nW for ``BUFx10`` with its input high), so after routing every SLVT cell that is not
+on the clock network and not one of the slew stage's drivers takes its LVT
+flavour where the worst path through it keeps 10 ps of setup slack at SS.
+Cells go one at a time, most slack first, with the timer updated after each,
+so that cells on one path do not spend the same slack twice.
+The swap is then checked on fully recomputed delays: any path left under
+10 ps of setup at SS, or under 2 ps of hold at FF (a slower driver gives a
+slower edge, and the flop's hold time grows with it), gives back its
+swapped cells, and so does a driver of a pin over 300 ps of slew.
+The flavours of a cell share outline and pins, so no wire changes.
 
 Power grid
 ----------
@@ -574,12 +772,17 @@ Static drop must stay within 3% per rail at the slow corner, with 5 mW per
 Scan and spares
 ---------------
 
-Scan uses 8 chains on ``clk`` and 1 on ``pclk``, balanced by length and
-stitched by placement.
+Scan uses 8 chains on ``clk`` and 1 on ``pclk``, balanced by length.
 Flops are swapped for ``SDFH`` scan flops by script, since the stock scan
 replacement fails on ASAP7.
-No chain ends on a synchronizer's first stage, and the synchronizers'
-flops are left out of the chains.
+The chains are first stitched by placement, and then stitched again once
+the clock tree is built, in the order of a walk of each tree: the flops of
+one leaf follow each other, and the leaves of one parent follow each other.
+A shift hop carries little more than a clock-to-output delay, so its hold
+is set by the skew between its two clock pins, and within one leaf that
+skew is a few ps.
+A synchronizer's stages stay together in shift order, so no chain ends on
+a first stage and a first stage feeds nothing but its second.
 
 Spare cells are about 2% of the instances, in clusters of about 22 cells:
 two each of inverters, buffers, NAND2, NOR2, AND2, OR2, XOR2, AOI22 and

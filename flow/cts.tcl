@@ -207,6 +207,79 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -sink_clustering_enable -re
   -buf_list {BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L} -sink_clustering_buffer BUFx12_ASAP7_75t_L \
   -sink_clustering_size 20 -sink_clustering_max_diameter 30
 
+# Registers on upper tree nets
+# The tree builder hangs a few registers straight on a net of an upper level,
+# beside the next level's buffers. Such a net is long, so the register sees
+# its slew (82.4 ps at TT against the 60 ps limit for clock pins in run B8),
+# and a register moved after hold repair misses hold (-3.1 ps at FF on a
+# spare flop in run B11). Each one moves now onto the nearest leaf buffer
+# that the same net drives, before the scan order and every hold repair.
+proc is_register {inst} { return [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [[$inst getMaster] getName]] }
+proc tree_buffer_output {iterm} {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [string match clkload* [$inst getName]]} { return "" }
+  if {![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} { return "" }
+  foreach out [$inst getITerms] {
+    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { return [$out getNet] }
+  }
+  return ""
+}
+set moved 0
+foreach clock {clk pclk} {
+  set nets [list [$block findNet $clock]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set leaves {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set output [tree_buffer_output $iterm]
+      if {$output ne ""} {
+        lappend nets $output
+        set leaf 1
+        set loads 0
+        foreach load [$output getITerms] {
+          if {![$load isInputSignal]} continue
+          incr loads
+          if {![is_register [$load getInst]] && ![string match clkload* [[$load getInst] getName]]} { set leaf 0 }
+        }
+        # A gate's output is never a leaf here: a register moved there would be gated.
+        if {$leaf && $loads && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          lappend leaves [list [$iterm getInst] $output]
+        }
+      } elseif {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $registers]} continue
+    if {![llength $leaves]} {
+      set buffers 0
+      foreach iterm [$net getITerms] {
+        if {[tree_buffer_output $iterm] ne "" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} { incr buffers }
+      }
+      if {$buffers} { error "[$net getName] drives registers and buffers but no leaf buffer" }
+      continue
+    }
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      foreach entry $leaves {
+        lassign [[lindex $entry 0] getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $entry
+          set best_distance $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect [lindex $best 1]
+      incr moved
+      puts [format "Clock move: %s from %s to %s, %.1f um from its leaf buffer" [[$iterm getInst] getName] \
+        [$net getName] [[lindex $best 1] getName] [expr {double($best_distance) / $dbu}]]
+    }
+  }
+}
+puts "Registers moved from upper tree nets onto leaves: $moved"
+
 # Cells whose names match through, reached from a root, and the nets that reach flops
 proc clock_tree {root through} {
   set cells {}
@@ -393,6 +466,9 @@ for {set index 0} {$index < $macro_count} {incr index} {
 
 detailed_placement
 puts "Tree: [expr {[clock seconds] - $tree_start}] s"
+
+# Scan chains in the order of the tree's leaves (flow/scan_order.tcl)
+source flow/scan_order.tcl
 
 estimate_parasitics -placement
 report_clock_latency -scenes slow

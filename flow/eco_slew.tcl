@@ -45,7 +45,10 @@ set_max_transition $target [current_design]
 set near [slew_violators $build/7_slew_target.rpt]
 puts "Pins over $target ps at SS: [llength $near]"
 
-set swapped [llength [swap_drivers_to_slvt $near]]
+set swapped [swap_drivers_to_slvt $near]
+set file [open $build/7_slew_drivers.txt w]
+foreach swap $swapped { puts $file [[lindex $swap 0] getName] }
+close $file
 
 # After
 puts "After: setup, hold and slew"

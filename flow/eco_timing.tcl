@@ -30,8 +30,10 @@ report_corner_slack
 # pin over the limits' 320 ps at SS that the slew stage's SLVT swap
 # (flow/slew_swap.tcl, tried here and undone) would leave over it.
 source flow/hold_inputs.tcl
+source flow/hold_classes.tcl
 source flow/slew_swap.tcl
 launch_inputs_early 20
+write_hold_classes [hold_classes] $build/7_eco_hold_classes.txt
 set setup_ws [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
 set hold_ws [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], \
   [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e12}]

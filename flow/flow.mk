@@ -50,7 +50,7 @@ $(eval $(call stamp,synth,flow/config.mk flow/synth.tcl $(VERILOG_FILES)))
 $(eval $(call stamp,floorplan,$(COMMON) $(BUILD)/1_synth.odb flow/floorplan.tcl flow/pins.tcl))
 $(eval $(call stamp,pdn,$(COMMON) $(BUILD)/2_floorplan.odb flow/pdn.tcl))
 $(eval $(call stamp,place_gpl,$(COMMON) $(BUILD)/3_pdn.odb flow/global_place.tcl flow/scan_swap.tcl flow/pins.tcl))
-$(eval $(call stamp,place,$(COMMON) $(BUILD)/4_place_gpl.odb flow/detail_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/congestion.tcl))
+$(eval $(call stamp,place,$(COMMON) $(BUILD)/4_place_gpl.odb flow/detail_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_elements.tcl flow/congestion.tcl))
 
 # Synthesis
 # ORFS decides by dates alone, so its work folder is cleared whenever our inputs change.

@@ -29,21 +29,28 @@ report_corner_slack
 # the changed nets are routed again incrementally.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100
-# Detailed routing took 7.5 ps of hold from the global route's estimate at FF
-# in run B9 (+5.0 to -2.5 ps), and a repair after it costs a route of the
-# whole design (runs B9 and B10). So hold is repaired here with 15 ps of
-# margin, with the inputs launched 20 ps early as sign-off may launch them
-# (flow/hold_inputs.tcl); the reports below keep that launch.
+# Setup keeps 10 ps here, since the detailed route moves it by a few ps and a
+# miss on the extracted wires costs a second route of the whole design.
+repair_timing -setup -setup_margin 10 -repair_tns 100
+# A repair after detailed routing costs a route of the whole design, so hold
+# is repaired here with a margin for what each class of path loses between
+# the global route's estimate and the extracted wires (flow/hold_classes.tcl),
+# with the inputs launched 20 ps early as sign-off may launch them
+# (flow/hold_inputs.tcl). The reports below keep that launch.
 source flow/hold_inputs.tcl
+source flow/hold_classes.tcl
 launch_inputs_early 20
-repair_timing -hold -hold_margin 15
+set classes [hold_classes]
+# 8 ps is the hold uncertainty of constraints/block.sdc.
+repair_timing -hold -hold_margin [apply_hold_margins $classes $hold_margins 8]
+clear_hold_margins $classes
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/6_grt_congestion_repair.rpt -verbose
 check_placement -verbose
 
 estimate_parasitics -global_routing
 write_db $build/6_grt.odb
+write_hold_classes [hold_classes] $build/6_grt_hold_classes.txt
 puts "Global route: [expr {[clock seconds] - $stage_start}] s"
 
 # Reports
