@@ -14,7 +14,7 @@ JOBS ?= 8
 VERILATOR := verilator --binary --timing -Wno-fatal -O2 --x-assign unique --x-initial unique
 
 .PHONY: test bench mutants coverage padding-test x-check spare-check spare-check-bad scan-flush model-check \
-  signoff revb-own-checks own-checks slvt-check slvt-check-bad power-sources views
+  signoff revb-own-checks own-checks slvt-check slvt-check-bad power-sources power-activity power-report power-report-bad views
 
 # CI: function checks, padding latency, flow through placement and its checks
 test: bench padding-test x-check ci spare-check
@@ -88,6 +88,40 @@ power-sources: build/flow/3_pdn.odb
 	POWER_SOURCES_DB=$< openroad -exit -no_init -threads 4 scripts/power_sources.tcl
 	git diff --exit-code signoff/motion_estimator.power.toml
 
+# Workload activity for the power report. The signoff command's power check runs
+# the testbench's workload on the final netlist and writes each pin's activity
+# into its own folder (activity/activity.tcl), whatever its verdict.
+POWER_ACTIVITY_RUN := build/power_activity
+power-activity: $(BACKEND)/8_final.odb
+	signoff run $(CONFIG) --only power --out $(POWER_ACTIVITY_RUN) -j $(JOBS) 2>&1 | tee build/power_activity.log || true
+	test -s $(POWER_ACTIVITY_RUN)/activity/activity.tcl
+
+# Power at SS by group and kind, on the final database and the workload's activity
+POWER_DB ?= $(BACKEND)/8_final.odb
+POWER_SPEF ?= $(BACKEND)/8_final.spef
+POWER_ACTIVITY ?= $(POWER_ACTIVITY_RUN)/activity/activity.tcl
+POWER_REPORT ?= $(BACKEND)/8_final_power.rpt
+POWER_OPENROAD := NUM_CORES=4 openroad -exit -no_init -threads 4
+power-report: $(POWER_DB)
+	POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_REPORT=$(POWER_REPORT) \
+	  $(POWER_OPENROAD) scripts/power_report.tcl
+
+# The report must fail without the SPEF, without the activity file, and on the
+# activity of the input ports alone
+power-report-bad: $(POWER_DB)
+	mkdir -p build/tests
+	rm -f build/tests/power_absent.spef build/tests/power_absent.tcl
+	! POWER_DB=$(POWER_DB) POWER_SPEF=build/tests/power_absent.spef POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	  POWER_REPORT=build/tests/power_no_spef.rpt $(POWER_OPENROAD) scripts/power_report.tcl > build/tests/power_no_spef.log 2>&1
+	grep '^POWER REPORT FAIL' build/tests/power_no_spef.log
+	! POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=build/tests/power_absent.tcl \
+	  POWER_REPORT=build/tests/power_no_activity.rpt $(POWER_OPENROAD) scripts/power_report.tcl > build/tests/power_no_activity.log 2>&1
+	grep '^POWER REPORT FAIL' build/tests/power_no_activity.log
+	! POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=tests/cases/power_activity_ports.tcl \
+	  POWER_REPORT=build/tests/power_ports.rpt $(POWER_OPENROAD) scripts/power_report.tcl > build/tests/power_ports.log 2>&1
+	grep '^POWER REPORT FAIL: the activity file' build/tests/power_ports.log
+	@echo "power report failed without the SPEF, without the activity and on the ports' activity, as it must"
+
 # Own checks on the final database: four-state reset, padding latency, scan flush
 # through every chain, clock insertion and skew at SS and FF on extracted wires,
 # spare distance, spare ties, SLVT share and the feed points
@@ -108,22 +142,26 @@ own-checks: $(BACKEND)/8_final.odb
 	exit $$status
 
 # Whole sign-off from a clean checkout (hours, outside CI): revision A's flow to
-# GDS, the signoff command on every check of A, A's own checks, revision B's
-# synthesis and respin on A's final database, the signoff command on every check
-# of B, B's own checks, the layout picture and the views of both. Every part runs
-# even when one before it fails; only a last line SIGNOFF PASS of each signoff
-# run and a pass of every own check make the target pass.
+# GDS and A's views, the signoff command on every check of A, A's own checks,
+# revision B's synthesis and respin on A's final database and B's views, the
+# signoff command on every check of B, B's own checks and the layout picture.
+# Each revision's views are written before its signoff run, which compares them
+# with the committed ones. Every part runs even when one before it fails; only a
+# last line SIGNOFF PASS of each signoff run and a pass of every own check make
+# the target pass.
 REVB_CONFIG := signoff/motion_estimator_revb.toml
 signoff: $(BACKEND)/8_final.gds
 	status=0; \
+	$(MAKE) views VIEW_REVISIONS=reva 2>&1 | tee build/views_reva.log || status=1; \
 	signoff run $(CONFIG) --record -j $(JOBS) 2>&1 | tee build/signoff.log; \
 	tail -1 build/signoff.log | grep -q '^SIGNOFF PASS ' || status=1; \
 	$(MAKE) own-checks 2>&1 | tee build/own_checks.log || status=1; \
 	$(MAKE) revb-synth respin 2>&1 | tee build/respin.log || status=1; \
+	$(MAKE) views VIEW_REVISIONS=revb 2>&1 | tee build/views_revb.log || status=1; \
 	signoff run $(REVB_CONFIG) --record -j $(JOBS) 2>&1 | tee build/signoff_revb.log; \
 	tail -1 build/signoff_revb.log | grep -q '^SIGNOFF PASS ' || status=1; \
 	$(MAKE) revb-own-checks 2>&1 | tee build/revb_own_checks.log || status=1; \
-	$(MAKE) layout-picture views || status=1; \
+	$(MAKE) layout-picture || status=1; \
 	if [ $$status -eq 0 ]; then echo "MAKE SIGNOFF PASS"; else echo "MAKE SIGNOFF FAIL"; fi; \
 	exit $$status
 
@@ -140,11 +178,19 @@ revb-own-checks: $(REVB_TARGET).gds
 	if [ $$status -eq 0 ]; then echo "REVB OWN CHECKS PASS"; else echo "REVB OWN CHECKS FAIL"; fi; \
 	exit $$status
 
-# Hand-off views of both revisions: abstract LEF, Liberty models at SS and FF,
-# netlist, SPEF, GDS and the SDC of each mode (build/views/reva, build/views/revb)
+# Hand-off views of both revisions, or of those in VIEW_REVISIONS: abstract LEF,
+# Liberty models at SS and FF, netlist, SPEF, GDS and the SDC of each mode
+# (build/views/reva, build/views/revb). The LEF, Liberty and SDC are committed
+# under views/ as well, and sign-off compares the two copies.
+# Each revision's folder is emptied first, so that a failed session leaves no
+# older view behind for the comparison.
 VIEW_SESSIONS := SS:model FF:model SS:func SS:shift
-views: $(BACKEND)/8_final.odb $(REVB_TARGET).gds
-	for revision in reva:$(BACKEND)/8_final revb:$(REVB_TARGET); do \
+VIEW_REVISIONS ?= reva revb
+VIEW_SOURCE_reva := $(BACKEND)/8_final
+VIEW_SOURCE_revb := $(REVB_TARGET)
+views: $(foreach revision,$(VIEW_REVISIONS),$(VIEW_SOURCE_$(revision)).odb $(VIEW_SOURCE_$(revision)).gds)
+	for revision in $(foreach revision,$(VIEW_REVISIONS),$(revision):$(VIEW_SOURCE_$(revision))); do \
+	  rm -rf build/views/$${revision%%:*}; \
 	  for session in $(VIEW_SESSIONS); do \
 	    VIEWS_DB=$${revision#*:}.odb VIEWS_SPEF=$${revision#*:}.spef VIEWS_OUT=build/views/$${revision%%:*} \
 	      VIEWS_CORNER=$${session%%:*} VIEWS_MODE=$${session#*:} \

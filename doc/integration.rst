@@ -181,6 +181,13 @@ model carries only fast delays), the netlist, the SPEF of the final database,
 and the SDC of mode ``func`` and mode ``shift``.
 The Liberty models are written without the SDC's driving cell on the inputs,
 so that the chip's own driver is not counted twice into every arc.
+The abstract LEF, the two Liberty models and the two SDC files of each
+revision are also kept in the repository under ``views/reva`` and
+``views/revb``, each marked on its first line as written by ``make views``.
+``make signoff`` writes each revision's views before that revision's
+``signoff`` run, whose ``rebuilt`` check compares them with the kept copies,
+so a kept view that no longer matches its database fails sign-off.
+GDS, netlist and SPEF stay build products.
 Run B12 wrote both sets (``make signoff``); the fast model's clock-to-output
 of ``res_valid`` is 427 to 508 ps over the loads of the table's first
 row, against 688 to 865 ps in the slow model (revision A; B's differ by under 0.1 ps).

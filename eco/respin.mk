@@ -81,13 +81,14 @@ $(REVB_TARGET).odb: $(REVA_STAMP) $(RESPIN_SCRIPTS)
 	  grep -q '^SPLICE PASS' $(RESPIN_LOGS)/splice.log || exit 1; \
 	  $(RESPIN_ENV) $(call respin_timed,final) \
 	    openroad -exit -no_init -threads $(RESPIN_THREADS) flow/respin_final.tcl 2>&1 | tee $(RESPIN_LOGS)/final.log || exit 1; \
-	  ROUTE_CHECK_PARTS=2 $(call respin_timed,check_$$round) openroad -python -exit -threads $(RESPIN_THREADS) \
+	  status=0; ROUTE_CHECK_PARTS=2 $(call respin_timed,check_$$round) openroad -python -exit -threads $(RESPIN_THREADS) \
 	    flow/route_check.py $@ $(RESPIN_OUT)/respin_nets.txt $(RESPIN_OUT)/round$$round.check \
-	    > $(RESPIN_LOGS)/check_$$round.log 2>&1; \
+	    > $(RESPIN_LOGS)/check_$$round.log 2>&1 || status=$$?; \
 	  grep '^ROUTE CHECK' $(RESPIN_LOGS)/check_$$round.log; \
-	  if grep -q '^ROUTE CHECK PASS' $(RESPIN_LOGS)/check_$$round.log; then \
+	  if [ $$status -eq 0 ] && grep -q '^ROUTE CHECK PASS' $(RESPIN_LOGS)/check_$$round.log; then \
 	    echo "RESPIN ROUNDS PASS: round $$round checked clean"; exit 0; \
 	  fi; \
+	  [ $$status -eq 1 ] || { echo "RESPIN ROUNDS FAIL: the route check of round $$round did not finish (status $$status)"; exit 1; }; \
 	  grep -q '^ROUTE CHECK FAIL: [1-9][0-9]* markers between two objects' $(RESPIN_LOGS)/check_$$round.log || exit 1; \
 	  grep -vxF -f $(RESPIN_OUT)/respin_nets.txt $(RESPIN_OUT)/round$$round.check.nets \
 	    | sort -u - $(RESPIN_REROUTE) > $(RESPIN_REROUTE).next || true; \

@@ -22,13 +22,14 @@ BACKEND_OPENROAD := NUM_CORES=$(BACKEND_THREADS) BACKEND_BUILD=$(BACKEND) \
 
 BACKEND_COMMON := flow/settings.tcl flow/corners.tcl $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: cts grt route eco slew final gds layout-picture spare-ties spare-ties-bad route-check-bad clock-report clock-report-test FORCE
+.PHONY: cts grt route eco slew leakage final gds layout-picture spare-ties spare-ties-bad route-check-bad clock-report clock-report-test FORCE
 
 cts: $(BACKEND)/5_cts.odb
 grt: $(BACKEND)/6_grt.odb
 route: $(BACKEND)/7_route.odb
 eco: $(BACKEND)/7_eco.odb
 slew: $(BACKEND)/7_slew.odb
+leakage: $(BACKEND)/7_vt.odb
 final: $(BACKEND)/8_final.odb
 gds: $(BACKEND)/8_final.gds
 
@@ -40,17 +41,19 @@ $(BACKEND_STAMPS)/$(1).sha: $(2) FORCE
 	@sha256sum $(2) | sha256sum | cmp -s - $$@ || sha256sum $(2) | sha256sum > $$@
 endef
 
-$(eval $(call backend_stamp,cts,$(BACKEND_COMMON) $(PLACE_ODB) flow/cts.tcl))
-$(eval $(call backend_stamp,grt,$(BACKEND_COMMON) $(BACKEND)/5_cts.odb flow/global_route.tcl flow/hold_inputs.tcl))
+$(eval $(call backend_stamp,cts,$(BACKEND_COMMON) $(PLACE_ODB) flow/cts.tcl flow/scan_order.tcl flow/scan_elements.tcl))
+$(eval $(call backend_stamp,grt,$(BACKEND_COMMON) $(BACKEND)/5_cts.odb flow/global_route.tcl flow/hold_inputs.tcl flow/hold_classes.tcl))
 $(eval $(call backend_stamp,route,$(BACKEND_COMMON) $(BACKEND)/6_grt.odb flow/route.tcl))
 ROUTE_ROUND_SCRIPTS := flow/route_rounds.sh flow/eco_route.tcl flow/route_held.py flow/splice_routes.py \
   flow/route_check.py flow/clear_wires.tcl
 $(eval $(call backend_stamp,clock_move,$(BACKEND)/7_route.odb flow/clock_move.py $(ROUTE_ROUND_SCRIPTS)))
 $(eval $(call backend_stamp,eco_timing,$(BACKEND_COMMON) $(BACKEND)/7_clock.odb flow/eco_extract.tcl flow/eco_timing.tcl \
-  flow/hold_inputs.tcl flow/slew_swap.tcl))
+  flow/hold_inputs.tcl flow/hold_classes.tcl flow/slew_swap.tcl))
 $(eval $(call backend_stamp,eco_route,$(BACKEND_COMMON) $(BACKEND)/7_eco_grt.odb flow/eco_reroute.tcl))
 $(eval $(call backend_stamp,slew,$(BACKEND_COMMON) $(BACKEND)/7_eco.odb flow/eco_slew.tcl flow/slew_swap.tcl))
-$(eval $(call backend_stamp,final,$(BACKEND_COMMON) $(BACKEND)/7_slew.odb flow/finish.tcl))
+$(eval $(call backend_stamp,leakage,$(BACKEND_COMMON) $(BACKEND)/7_slew.odb flow/eco_leakage.tcl flow/hold_inputs.tcl \
+  flow/slew_swap.tcl))
+$(eval $(call backend_stamp,final,$(BACKEND_COMMON) $(BACKEND)/7_vt.odb flow/finish.tcl))
 $(eval $(call backend_stamp,gds,$(BACKEND)/8_final.odb))
 
 # Stages
@@ -109,10 +112,16 @@ $(BACKEND)/7_slew.odb: $(BACKEND_STAMPS)/slew.sha
 	SLEW_STEP=swap BACKEND_INPUT=$(BACKEND)/7_eco.odb $(BACKEND_OPENROAD) flow/eco_slew.tcl \
 	  2>&1 | tee $(BACKEND_LOGS)/7_slew.log
 
+# SLVT cells off the clock network take LVT where setup at SS allows (flow/eco_leakage.tcl).
+$(BACKEND)/7_vt.odb: $(BACKEND_STAMPS)/leakage.sha
+	mkdir -p $(BACKEND_LOGS)
+	BACKEND_INPUT=$(BACKEND)/7_slew.odb $(BACKEND_OPENROAD) flow/eco_leakage.tcl 2>&1 | tee $(BACKEND_LOGS)/7_leakage.log
+	grep -q '^LEAKAGE SWAP: ' $(BACKEND_LOGS)/7_leakage.log
+
 # The DEF and SPEF come from the same session as the database.
 $(BACKEND)/8_final.odb: $(BACKEND_STAMPS)/final.sha
 	mkdir -p $(BACKEND_LOGS)
-	BACKEND_INPUT=$(BACKEND)/7_slew.odb $(BACKEND_OPENROAD) flow/finish.tcl 2>&1 | tee $(BACKEND_LOGS)/8_final.log
+	BACKEND_INPUT=$(BACKEND)/7_vt.odb $(BACKEND_OPENROAD) flow/finish.tcl 2>&1 | tee $(BACKEND_LOGS)/8_final.log
 
 # GDS
 # The .lyt names its LEFs relative to the DEF's folder, so it is written for
@@ -154,7 +163,7 @@ spare-ties-bad: $(BACKEND)/8_final.odb
 # checked alone on the final database (must pass), then on a copy in which
 # that net has one more M3 segment laid over its nearest neighbour's M3 wire
 # (tests/cases/route_check_short.py), where it must fail on a marker between
-# two objects
+# two objects, with exit status 1 (2 is a check that could not finish)
 # Where the repair stage changed nothing, the net is an input port's net.
 ROUTE_CHECK_FALLBACK := apb_paddr[2]
 route-check-bad: $(BACKEND)/8_final.odb
@@ -167,10 +176,9 @@ route-check-bad: $(BACKEND)/8_final.odb
 	grep '^ROUTE CHECK PASS' $(BACKEND)/tests/route_check_good.log
 	openroad -python -exit tests/cases/route_check_short.py $< $(BACKEND)/tests/route_check_net.txt \
 	  $(BACKEND)/tests/route_check_short.odb
-	# The check's verdict is its last line: it exits 0 after finding pairs,
-	# so its status is not read here.
-	openroad -python -exit -threads 4 flow/route_check.py $(BACKEND)/tests/route_check_short.odb \
-	  $(BACKEND)/tests/route_check_net.txt $(BACKEND)/tests/route_check_short > $(BACKEND)/tests/route_check_short.log 2>&1 || true
+	status=0; openroad -python -exit -threads 4 flow/route_check.py $(BACKEND)/tests/route_check_short.odb \
+	  $(BACKEND)/tests/route_check_net.txt $(BACKEND)/tests/route_check_short > $(BACKEND)/tests/route_check_short.log 2>&1 \
+	  || status=$$?; echo "route check status on the short: $$status"; test $$status -eq 1
 	grep '^ROUTE CHECK FAIL: [1-9][0-9]* markers between two objects' $(BACKEND)/tests/route_check_short.log
 	@echo "route check passed the final database and failed the copy with a short, as it must"
 

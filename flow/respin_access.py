@@ -12,43 +12,13 @@ import sys
 
 import odb
 
-
-# A wire's shapes as (via or layer, box, via origin), copied out at once
-# because the iterator reuses one shape object.
-def wire_shapes(wire):
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    step = odb.dbWirePathShape()
-    shapes = []
-    while paths.getNextPath(path):
-        while paths.getNextShape(step):
-            shape = step.shape
-            box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-            if shape.isVia():
-                shapes.append((shape.getTechVia() or shape.getVia(), box, tuple(shape.getViaXY())))
-            else:
-                shapes.append((shape.getTechLayer(), box, None))
-    return shapes
-
-
-# A via's boxes placed at its origin, as (layer, box)
-def via_boxes(via, origin):
-    return [(box.getTechLayer(), (origin[0] + box.xMin(), origin[1] + box.yMin(),
-                                  origin[0] + box.xMax(), origin[1] + box.yMax())) for box in via.getBoxes()]
-
-
-def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
-
-
-def grow(box, dx, dy):
-    return box[0] - dx, box[1] - dy, box[2] + dx, box[3] + dy
+# flow/respin_pins.py takes grow and via_boxes from here.
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from wire_shapes import box_of, grow, overlaps, via_boxes, wire_shapes  # noqa: E402
 
 
 def pin_geometry(iterm, layer):
-    return [(box.xMin(), box.yMin(), box.xMax(), box.yMax())
-            for shape_layer, box in iterm.getGeometries() if shape_layer.getName() == layer]
+    return [box_of(box) for shape_layer, box in iterm.getGeometries() if shape_layer.getName() == layer]
 
 
 # Between design and cell coordinates for the row orientations, which are
@@ -92,10 +62,10 @@ class Shapes:
     def record_cell(self, inst):
         for iterm in inst.getITerms():
             for layer, box in iterm.getGeometries():
-                self.record(layer, (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                self.record(layer, box_of(box))
         for box in inst.getMaster().getObstructions():
             if box.getTechLayer():
-                self.record(box.getTechLayer(), to_design(inst, (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+                self.record(box.getTechLayer(), to_design(inst, box_of(box)))
 
     def record_wire(self, shapes):
         for layer_or_via, box, origin in shapes:
@@ -116,7 +86,7 @@ class Shapes:
         for net in block.getNets():
             for special in net.getSWires():
                 for box in special.getWires():
-                    rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                    rect = box_of(box)
                     if not box.isVia():
                         self.record(box.getTechLayer(), rect)
                         continue

@@ -17,15 +17,39 @@
 # flow/route_rounds.sh, and PREFIX.rpt, every marker. A marker with one source
 # only is counted and listed apart, not acted on: at a box's edge the checker
 # cuts wires and reports their cut ends.
+#
+# Exit status: 0 on a pass, 1 when markers between two objects are found, and
+# 2 when the check cannot finish (a crash of the script included).
 
 import os
 import re
 import subprocess
 import sys
 import time
+import traceback
 
-import odb
 from openroad import Design, Tech
+
+
+# A Python exception leaves openroad with status 1, the status of a found
+# marker, so it leaves with 2 here instead.
+def crashed(kind, value, trace):
+    traceback.print_exception(kind, value, trace)
+    sys.stdout.flush()
+    sys.stderr.flush()
+    os._exit(2)
+
+
+sys.excepthook = crashed
+
+
+def stop(message):
+    print(f"ROUTE CHECK FAIL: {message}", file=sys.stderr, flush=True)
+    sys.exit(2)
+
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from wire_shapes import box_of, clip, find_net, merge, union, wire_shapes  # noqa: E402
 
 source, nets_file, prefix = sys.argv[1:4]
 start = time.time()
@@ -34,16 +58,11 @@ design = Design(tech)
 design.readDb(source)
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
-die = block.getDieArea()
-
-
-def find(name):
-    return block.findNet(name) or block.findNet(name.replace("\\", ""))
-
+die = box_of(block.getDieArea())
 
 names = open(nets_file).read().split()
 if not names:
-    sys.exit(f"ROUTE CHECK FAIL: no nets in {nets_file}")
+    stop(f"no nets in {nets_file}")
 marker = re.compile(r"violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)([^\n]*)")
 
 
@@ -53,11 +72,11 @@ def check(box, file):
         os.remove(file)
     design.evalTclString(f"drt::check_drc -box {{{' '.join(str(int(v)) for v in box)}}} -output_file {file}")
     if not os.path.exists(file):
-        sys.exit(f"ROUTE CHECK FAIL: the checker wrote no report for box {box}")
+        stop(f"the checker wrote no report for box {box}")
     text = open(file).read()
     found = marker.findall(text)
     if len(found) != text.count("violation type:"):
-        sys.exit(f"ROUTE CHECK FAIL: unparsed marker in {file}")
+        stop(f"unparsed marker in {file}")
     return [(kind, tuple(sorted(set(sources.split()))), float(x1), float(y1), float(x2), float(y2), rest)
             for kind, sources, x1, y1, x2, y2, rest in found]
 
@@ -74,8 +93,7 @@ if part is not None:
                 status = "single"
                 if len(sources) > 1:
                     cx, cy = (x1 + x2) / 2 * dbu, (y1 + y2) / 2 * dbu
-                    small = (max(die.xMin(), cx - 3 * dbu), max(die.yMin(), cy - 3 * dbu),
-                             min(die.xMax(), cx + 3 * dbu), min(die.yMax(), cy + 3 * dbu))
+                    small = clip((cx - 3 * dbu, cy - 3 * dbu, cx + 3 * dbu, cy + 3 * dbu), die)
                     again = check(small, f"{prefix}.part{index}.again.rpt")
                     status = "pair" if any(k == kind and s == sources for k, s, *_ in again) else "artefact"
                 out.write(f"{status}\t{kind}\t{' '.join(sources)}\t{x1} {y1} {x2} {y2}\t{rest}\n")
@@ -87,26 +105,19 @@ tile = 2 * dbu
 margin = int(0.6 * dbu)
 tiles = set()
 for name in names:
-    net = find(name)
+    net = find_net(block, name)
     if net is None:
-        sys.exit(f"ROUTE CHECK FAIL: net {name} is not in {source}")
+        stop(f"net {name} is not in {source}")
     wire = net.getWire()
     if wire is None:
-        sys.exit(f"ROUTE CHECK FAIL: net {name} has no wire in {source}")
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    step = odb.dbWirePathShape()
-    shapes = 0
-    while paths.getNextPath(path):
-        while paths.getNextShape(step):
-            shape = step.shape
-            shapes += 1
-            for tx in range((shape.xMin() - margin - die.xMin()) // tile, (shape.xMax() + margin - die.xMin()) // tile + 1):
-                for ty in range((shape.yMin() - margin - die.yMin()) // tile, (shape.yMax() + margin - die.yMin()) // tile + 1):
-                    tiles.add((tx, ty))
+        stop(f"net {name} has no wire in {source}")
+    shapes = wire_shapes(wire)
+    for _, box, _ in shapes:
+        for tx in range((box[0] - margin - die[0]) // tile, (box[2] + margin - die[0]) // tile + 1):
+            for ty in range((box[1] - margin - die[1]) // tile, (box[3] + margin - die[1]) // tile + 1):
+                tiles.add((tx, ty))
     if not shapes:
-        sys.exit(f"ROUTE CHECK FAIL: net {name} has an empty wire in {source}")
+        stop(f"net {name} has an empty wire in {source}")
 
 # Runs of tiles in each row, then runs of equal extent in rows above each other
 runs = {}
@@ -130,8 +141,7 @@ for (x_begin, x_end), rows in runs.items():
         rects.append((x_begin, y_begin, x_end, previous))
         if ty is not None:
             y_begin = previous = ty
-boxes = [(max(die.xMin(), die.xMin() + x1 * tile), max(die.yMin(), die.yMin() + y1 * tile),
-          min(die.xMax(), die.xMin() + (x2 + 1) * tile), min(die.yMax(), die.yMin() + (y2 + 1) * tile))
+boxes = [clip((die[0] + x1 * tile, die[1] + y1 * tile, die[0] + (x2 + 1) * tile, die[1] + (y2 + 1) * tile), die)
          for x1, y1, x2, y2 in rects]
 
 
@@ -143,26 +153,17 @@ def area(box):
     return (box[2] - box[0]) * (box[3] - box[1]) / dbu / dbu
 
 
-def union(a, b):
-    return (min(a[0], b[0]), min(a[1], b[1]), max(a[2], b[2]), max(a[3], b[3]))
-
-
 fixed_cost = 360.0
 largest = 30 * dbu
-merged = True
-while merged:
-    merged = False
-    for i in range(len(boxes)):
-        for j in range(i + 1, len(boxes)):
-            both = union(boxes[i], boxes[j])
-            if (both[2] - both[0] <= largest and both[3] - both[1] <= largest
-                    and area(both) <= area(boxes[i]) + area(boxes[j]) + fixed_cost):
-                boxes[i] = both
-                del boxes[j]
-                merged = True
-                break
-        if merged:
-            break
+
+
+def cheaper(a, b):
+    both = union(a, b)
+    return (both[2] - both[0] <= largest and both[3] - both[1] <= largest
+            and area(both) <= area(a) + area(b) + fixed_cost)
+
+
+boxes = merge(boxes, cheaper)
 print(f"Boxes: {len(boxes)} for {len(names)} nets, {sum(area(box) for box in boxes):.0f} um2", flush=True)
 
 # Check, in sessions side by side
@@ -180,7 +181,7 @@ for index in range(count):
                                      env=dict(os.environ, ROUTE_CHECK_PART=f"{index}/{count}"), stdout=log, stderr=subprocess.STDOUT))
 for index, session in enumerate(sessions):
     if session.wait() != 0 or "ROUTE CHECK PART DONE" not in open(f"{prefix}.part{index}.log").read():
-        sys.exit(f"ROUTE CHECK FAIL: session {index} failed, {prefix}.part{index}.log")
+        stop(f"session {index} failed, {prefix}.part{index}.log")
 found = []
 for index in range(count):
     for line in open(f"{prefix}.part{index}"):
@@ -206,9 +207,9 @@ for status, kind, sources, where, rest in found:
     pairs += 1
     for item in sources:
         if item.startswith("net:"):
-            net = find(item[4:])
+            net = find_net(block, item[4:])
             if net is None:
-                sys.exit(f"ROUTE CHECK FAIL: a marker names net {item[4:]}, which is not in {source}")
+                stop(f"a marker names net {item[4:]}, which is not in {source}")
             if not net.isSpecial():
                 again.add(net.getName())
 open(f"{prefix}.rpt", "w").write("\n".join(lines) + "\n")
@@ -218,6 +219,6 @@ print(f"Pairs that their own small box did not show (not acted on): {artefacts}"
 print(f"Markers with one source (not acted on): {singles}")
 print(f"Route check: {time.time() - start:.0f} s")
 if pairs:
-    print(f"ROUTE CHECK FAIL: {pairs} markers between two objects, {prefix}.rpt")
-else:
-    print(f"ROUTE CHECK PASS: no marker between two objects in {len(boxes)} boxes")
+    print(f"ROUTE CHECK FAIL: {pairs} markers between two objects, {prefix}.rpt", flush=True)
+    sys.exit(1)
+print(f"ROUTE CHECK PASS: no marker between two objects in {len(boxes)} boxes")

@@ -15,6 +15,9 @@ import time
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from wire_shapes import box_of, clip, merge, touches, wire_shapes, within  # noqa: E402
+
 edit_def, nets_file, out_def = sys.argv[1:4]
 start = time.time()
 
@@ -38,56 +41,31 @@ if not routed:
 # net's box grows by the margin, and boxes that overlap are merged until none
 # do, so that every routed shape has to lie inside one window.
 margin = 10 * dbu
-die = block.getDieArea()
-
-
-def clip(box):
-    return odb.Rect(max(die.xMin(), box.xMin()), max(die.yMin(), box.yMin()),
-                    min(die.xMax(), box.xMax()), min(die.yMax(), box.yMax()))
-
-
-def overlap(a, b):
-    return not (a.xMax() < b.xMin() or a.xMin() > b.xMax() or a.yMax() < b.yMin() or a.yMin() > b.yMax())
-
+die = box_of(block.getDieArea())
 
 windows = []
 for name in sorted(routed):
     net = block.findNet(name)
     if net is None:
         sys.exit(f"ROUTE FAIL: net {name} is not in {edit_def}")
-    boxes = [iterm.getInst().getBBox() for iterm in net.getITerms()]
-    boxes += [bpin.getBBox() for bterm in net.getBTerms() for bpin in bterm.getBPins()]
-    windows.append(clip(odb.Rect(min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
-                                 max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin)))
-merged = True
-while merged:
-    merged = False
-    for i in range(len(windows)):
-        for j in range(i + 1, len(windows)):
-            if overlap(windows[i], windows[j]):
-                a, b = windows[i], windows[j]
-                windows[i] = odb.Rect(min(a.xMin(), b.xMin()), min(a.yMin(), b.yMin()),
-                                      max(a.xMax(), b.xMax()), max(a.yMax(), b.yMax()))
-                del windows[j]
-                merged = True
-                break
-        if merged:
-            break
-area = sum(window.dx() * window.dy() for window in windows) / dbu / dbu
-print(f"Windows: {len(windows)}, {area:.0f} um2 of {die.dx() * die.dy() / dbu / dbu:.0f}")
+    boxes = [box_of(iterm.getInst().getBBox()) for iterm in net.getITerms()]
+    boxes += [box_of(bpin.getBBox()) for bterm in net.getBTerms() for bpin in bterm.getBPins()]
+    windows.append(clip((min(box[0] for box in boxes) - margin, min(box[1] for box in boxes) - margin,
+                         max(box[2] for box in boxes) + margin, max(box[3] for box in boxes) + margin), die))
+windows = merge(windows, touches)
+area = sum((window[2] - window[0]) * (window[3] - window[1]) for window in windows) / dbu / dbu
+print(f"Windows: {len(windows)}, {area:.0f} um2 of {(die[2] - die[0]) * (die[3] - die[1]) / dbu / dbu:.0f}")
 for window in windows:
-    print(f"  ({window.xMin() / dbu}, {window.yMin() / dbu}) to ({window.xMax() / dbu}, {window.yMax() / dbu}) um")
+    print(f"  ({window[0] / dbu}, {window[1] / dbu}) to ({window[2] / dbu}, {window[3] / dbu}) um")
 
 
-def outside(x_min, y_min, x_max, y_max):
-    return not any(x_max >= w.xMin() and x_min <= w.xMax() and y_max >= w.yMin() and y_min <= w.yMax()
-                   for w in windows)
+def outside(box):
+    return not any(touches(box, w) for w in windows)
 
 
 # Fill holds only M1 rails under the followpins, so it goes with the cells outside.
 for inst in list(block.getInsts()):
-    box = inst.getBBox()
-    if inst.getMaster().getName().startswith("FILLER") or outside(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+    if inst.getMaster().getName().startswith("FILLER") or outside(box_of(inst.getBBox())):
         odb.dbInst_destroy(inst)
 
 for net in block.getNets():
@@ -95,7 +73,7 @@ for net in block.getNets():
         continue
     for special in net.getSWires():
         for box in list(special.getWires()):
-            if outside(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+            if outside(box_of(box)):
                 odb.dbSBox_destroy(box)
 
 # Held nets
@@ -107,23 +85,10 @@ for net in block.getNets():
     wire = net.getWire()
     if wire is None:
         continue
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    step = odb.dbWirePathShape()
-    # The iterator hands back one shape object, refilled at every step, so
-    # each shape is copied out as plain values before the next step.
     shapes = []
-    while paths.getNextPath(path):
-        while paths.getNextShape(step):
-            shape = step.shape
-            if outside(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
-                continue
-            if shape.isVia():
-                x, y = shape.getViaXY()
-                shapes.append((shape.getTechVia() or shape.getVia(), x, y))
-            else:
-                shapes.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    for layer_or_via, box, origin in wire_shapes(wire):
+        if not outside(box):
+            shapes.append((layer_or_via, *origin) if origin else (layer_or_via, *box))
     odb.dbWire_destroy(wire)
     if not shapes:
         continue
@@ -147,16 +112,8 @@ if markers:
 
 # Every new shape stays 2 um inside its window, clear of what this session left out.
 guard = 2 * dbu
-inner = [odb.Rect(w.xMin() + (guard if w.xMin() > die.xMin() else 0),
-                  w.yMin() + (guard if w.yMin() > die.yMin() else 0),
-                  w.xMax() - (guard if w.xMax() < die.xMax() else 0),
-                  w.yMax() - (guard if w.yMax() < die.yMax() else 0)) for w in windows]
-
-
-def inside(shape):
-    return any(shape.xMin() >= w.xMin() and shape.xMax() <= w.xMax() and shape.yMin() >= w.yMin()
-               and shape.yMax() <= w.yMax() for w in inner)
-
+inner = [(w[0] + (guard if w[0] > die[0] else 0), w[1] + (guard if w[1] > die[1] else 0),
+          w[2] - (guard if w[2] < die[2] else 0), w[3] - (guard if w[3] < die[3] else 0)) for w in windows]
 
 strays = 0
 for name in sorted(routed):
@@ -165,16 +122,10 @@ for name in sorted(routed):
         print(f"Not routed: {name}")
         strays += 1
         continue
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    step = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(step):
-            shape = step.shape
-            if not inside(shape):
-                print(f"Outside the window: {name} at ({shape.xMin()}, {shape.yMin()})")
-                strays += 1
+    for _, box, _ in wire_shapes(wire):
+        if not any(within(box, w) for w in inner):
+            print(f"Outside the window: {name} at ({box[0]}, {box[1]})")
+            strays += 1
 if strays:
     sys.exit(f"ROUTE FAIL: {strays} nets unrouted or outside the window")
 

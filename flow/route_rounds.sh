@@ -28,7 +28,7 @@ for ((round = 0; round < rounds; round++)); do
   echo "== Round $round on $current"
   BACKEND_INPUT=$current ECO_NETS=$stem.todo ECO_DEF=$stem.def \
     openroad -exit -no_init flow/eco_route.tcl 2>&1 | tee $stem.list.log
-  if [ ! -s $stem.todo ]; then
+  if ! grep -q '[^[:space:]]' $stem.todo; then
     if [ $round -eq 0 ]; then
       cp "$current" "$output"
       echo "ROUNDS PASS: no net to route"
@@ -43,14 +43,20 @@ for ((round = 0; round < rounds; round++)); do
   grep -q '^ROUTE PASS' $stem.route.log
   openroad -python -exit flow/splice_routes.py "$current" $stem.routes.def $stem.odb 2>&1 | tee $stem.splice.log
   grep -q '^SPLICE PASS' $stem.splice.log
+  # The check exits 1 on markers between two objects, which go to the next
+  # round, and with any other non-zero status when it could not check.
+  status=0
   /usr/bin/time -v -o $stem.check.time openroad -python -exit -threads $threads flow/route_check.py \
-    $stem.odb $stem.todo $stem.check 2>&1 | tee $stem.check.log
-  if grep -q '^ROUTE CHECK PASS' $stem.check.log; then
+    $stem.odb $stem.todo $stem.check 2>&1 | tee $stem.check.log || status=$?
+  if [ $status -eq 0 ] && grep -q '^ROUTE CHECK PASS' $stem.check.log; then
     cp $stem.odb "$output"
     echo "ROUNDS PASS: round $round checked clean"
     exit 0
   fi
-  grep -q '^ROUTE CHECK FAIL' $stem.check.log
+  if [ $status -ne 1 ] || ! grep -q '^ROUTE CHECK FAIL: [1-9][0-9]* markers between two objects' $stem.check.log; then
+    echo "ROUNDS FAIL: the route check of round $round did not finish (status $status), $stem.check.log"
+    exit 1
+  fi
   if [ ! -s $stem.check.nets ]; then
     echo "ROUNDS FAIL: markers in round $round name no signal net to route again, $stem.check.rpt"
     exit 1

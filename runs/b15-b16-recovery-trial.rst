@@ -61,7 +61,9 @@ An earlier estimate put B11's hold cells at about 5,360; its databases hold 7,97
 Run B16: the trial of release 1.1's flow
 ----------------------------------------
 
-B16 started from B15's placed database, which a placement with this
+B16's scripts are those of commit 30c2915, with the stage wiring of
+``flow/backend.mk`` and the route rounds' empty-list fix that the next
+commit carries. B16 started from B15's placed database, which a placement with this
 working tree's scan scripts rebuilds byte for byte (SHA-256 ``352b2e84...``,
 checked twice). From the clock tree on, the stages are release 1.1's:
 
@@ -126,6 +128,11 @@ also showed hold at FF growing worse with the swap (a slower edge at the
 flop needs more hold time), so hold at FF is checked as well. A first run of
 the stage on B16 stopped with a Tcl error after its swaps, since the script
 was edited while it ran; the stage was run again.
+
+The clock move's stage first failed on B16 with ``ROUTE FAIL: no nets
+listed``: with no register to move, the list of nets to route holds one
+empty line, and ``flow/route_rounds.sh`` tested only that the file was not
+empty. It now looks for a net name in it.
 
 Hold slack by class
 -------------------

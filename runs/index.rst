@@ -199,3 +199,33 @@ Area is the standard-cell and macro area from the placer.
      - 0 router markers; routing check and deck clean on both revisions
      - 30,882
      - `b12-revb-release.rst`
+   * - B14
+     - 8b6768b
+     - ``make signoff JOBS=12`` from a fresh clone with an empty build folder and the locked limits beside it: SIGNOFF PASS for both revisions (29 checks each), both sets of own checks pass, views of both, ``MAKE SIGNOFF PASS`` in 4 h 02 min, figures and A's database as B11's; release 1.0 checked
+     - +17.0
+     - 0.0
+     - +2.1 (FF)
+     - none
+     - 0 router markers; routing check and deck clean on both revisions
+     - 30,882
+     - `b15-b16-recovery-trial.rst`
+   * - B15
+     - 8b6768b
+     - release 1.0's revision A rebuilt to its final database as the base of release 1.1 (stages as B11's): hold cells recounted by stage (7,972), hold slack by class, power by group
+     - +17.0
+     - 0.0
+     - +2.1 (FF)
+     - none
+     - 0 router markers
+     - 30,882
+     - `b15-b16-recovery-trial.rst`
+   * - B16
+     - 30c2915
+     - trial of release 1.1's flow from B15's placement: registers and scan chains on the tree's leaves before hold repair, hold margins by class, one whole-design route (no repair on extracted wires), SLVT to LVT; final database, not signed off
+     - +10.6
+     - 0.0
+     - +0.9 (FF, inputs 20 ps early)
+     - none
+     - 0 router markers
+     - 30,225
+     - `b15-b16-recovery-trial.rst`

@@ -9,6 +9,28 @@ synth = "build/flow/1_synth.v"
 odb = "build/backend/8_final.odb"
 gds = "build/backend/8_final.gds"
 
+# Hand-off views, committed and rebuilt (make views)
+
+[[rebuilt]]
+committed = "views/reva/motion_estimator.lef"
+built = "build/views/reva/motion_estimator.lef"
+
+[[rebuilt]]
+committed = "views/reva/motion_estimator_SS.lib"
+built = "build/views/reva/motion_estimator_SS.lib"
+
+[[rebuilt]]
+committed = "views/reva/motion_estimator_FF.lib"
+built = "build/views/reva/motion_estimator_FF.lib"
+
+[[rebuilt]]
+committed = "views/reva/motion_estimator_func.sdc"
+built = "build/views/reva/motion_estimator_func.sdc"
+
+[[rebuilt]]
+committed = "views/reva/motion_estimator_shift.sdc"
+built = "build/views/reva/motion_estimator_shift.sdc"
+
 # Modes, functional first
 
 [[mode]]

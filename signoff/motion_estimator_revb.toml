@@ -14,6 +14,28 @@ synth = "$revb/1_synth.v"
 odb = "$revb/9_revb.odb"
 gds = "$revb/9_revb.gds"
 
+# Hand-off views, committed and rebuilt (make views)
+
+[[rebuilt]]
+committed = "views/revb/motion_estimator.lef"
+built = "build/views/revb/motion_estimator.lef"
+
+[[rebuilt]]
+committed = "views/revb/motion_estimator_SS.lib"
+built = "build/views/revb/motion_estimator_SS.lib"
+
+[[rebuilt]]
+committed = "views/revb/motion_estimator_FF.lib"
+built = "build/views/revb/motion_estimator_FF.lib"
+
+[[rebuilt]]
+committed = "views/revb/motion_estimator_func.sdc"
+built = "build/views/revb/motion_estimator_func.sdc"
+
+[[rebuilt]]
+committed = "views/revb/motion_estimator_shift.sdc"
+built = "build/views/revb/motion_estimator_shift.sdc"
+
 # Metal-only change
 # Layers below V0 are the cells' own, so base_layers covers them.
 [frozen]

@@ -4,9 +4,13 @@
 #
 #   openroad -python -exit tests/cases/route_check_short.py IN.odb NETS.txt OUT.odb
 
+import os
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow"))
+from wire_shapes import find_net, wire_shapes  # noqa: E402
 
 source, nets_file, target = sys.argv[1:4]
 database = odb.dbDatabase.create()
@@ -16,29 +20,15 @@ tech = database.getTech()
 m3 = tech.findLayer("M3")
 
 
-def find(name):
-    return block.findNet(name) or block.findNet(name.replace("\\", ""))
-
-
 def m3_segments(net):
     wire = net.getWire()
     if wire is None:
         return []
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    step = odb.dbWirePathShape()
-    found = []
-    while paths.getNextPath(path):
-        while paths.getNextShape(step):
-            shape = step.shape
-            if not shape.isVia() and shape.getTechLayer().getName() == "M3":
-                found.append((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-    return found
+    return [box for layer, box, origin in wire_shapes(wire) if origin is None and layer.getName() == "M3"]
 
 
 name = open(nets_file).read().split()[0]
-net = find(name)
+net = find_net(block, name)
 own = m3_segments(net)
 if not own:
     sys.exit(f"no M3 wire on {name}")

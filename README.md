@@ -17,23 +17,26 @@ candidate column stripes below the macro row. The picture colours the cells
 of each unit, draws the clock trunk and the tree's roots, and marks the pin
 groups on the edges.
 
-Both revisions are **signed off**. Run B12 ran `make signoff JOBS=12` at
-commit 07fdb2b in the clone of run B11, in which revision A had been built
-from a clean checkout of commit 4027318; no input of A's flow changed between
-those commits, so A's final database was B11's and was not built again. In
-that one run the whole `signoff` run of revision A ended in `SIGNOFF PASS`
-(28 checks passed; not applicable: lock, frozen, antenna, rebuilt, levels,
-record), `make own-checks` in `OWN CHECKS PASS`, the whole `signoff` run of
-revision B in `SIGNOFF PASS` (28 checks passed; not applicable: lock,
-antenna, rebuilt, levels, faults, record), and `make revb-own-checks` in
-`REVB OWN CHECKS PASS`; the views of both revisions were written
+Release 1.0 (commit 8b6768b) is **signed off** for both revisions. Run
+B14 ran `make signoff JOBS=12` from a fresh clone of that commit, with an
+empty `build/` link and the locked limits beside the clone, on an idle
+machine: `MAKE SIGNOFF PASS` in 4 h 02 min (revision A's GDS after 2 h 12
+min, its verdict after 2 h 39 min, revision B's after 3 h 41 min), 43.2 GB
+peak in one process; `SIGNOFF PASS motion_estimator: 29 passed` with the
+lock check applied, `OWN CHECKS PASS`, `SIGNOFF PASS motion_estimator_revb:
+29 passed`, `REVB OWN CHECKS PASS` and the views of both. Every recorded
+figure equals run B11's, A's final database has B11's SHA-256
+(`8ffdd917...`), and the layout picture is byte for byte the one above.
+Runs B12 and B13 had judged the same databases in B11's clone
 ([runs/b12-revb-release.rst](runs/b12-revb-release.rst),
 [runs/b12-signoff.log](runs/b12-signoff.log),
-[runs/b12-signoff-revb.log](runs/b12-signoff-revb.log)). The run of B11 is
-recorded in [runs/b11-clean-checkout.rst](runs/b11-clean-checkout.rst). The
-clones held no copy of the locked limits beside them, so the lock check had
-nothing to compare there; `signoff run signoff/motion_estimator.toml --only
-lock` in this checkout passes (the locked files are unchanged).
+[runs/b12-signoff-revb.log](runs/b12-signoff-revb.log),
+[runs/b11-clean-checkout.rst](runs/b11-clean-checkout.rst)).
+
+To rebuild release 1.0: `git checkout 8b6768b`, make `build/` an empty
+folder (or a link to one), and run `make signoff JOBS=12`; it needs about 4
+hours and 44 GB, and ends in `MAKE SIGNOFF PASS` with the figures in the
+table below.
 
 Revision B is the metal-only respin of A's final database: 11 spare cells
 and 23 nets rewired, every instance and every layer through M1 as in A (the
@@ -41,19 +44,19 @@ XOR of the GDS layers through M1 is empty), routed in three checked rounds.
 Its frozen check lists the 11 nets that gain a new VIA12 on an output pin
 under `frozen.except`, with the XOR standing behind them.
 
-**Release 1.0 is commit 8b6768b.** Run B13 ran `make signoff JOBS=12` at
-that commit in the same clone (A's database and B's respin up to date):
-`SIGNOFF PASS` for `motion_estimator` and for `motion_estimator_revb` (28
-checks each), `OWN CHECKS PASS`, `REVB OWN CHECKS PASS`, the views of both
-revisions, and the target's last line `MAKE SIGNOFF PASS`, in 1 h 48 min,
-with the same recorded figures as B12. In run B12 every part had passed too,
-but the target's own last line read `MAKE SIGNOFF FAIL`, since it matched
-the verdict line exactly; 8b6768b matches the line's start. No run has built
-revision A again from a fresh clone of 8b6768b (see the open items).
+**Release 1.1 is not signed off yet.** It recovers power and area of
+revision A at the same outline, RTL, testbench and targets: registers and
+scan chains are put on the clock tree's leaves before any hold repair, hold
+margins at global route are set by class of path, the whole design is
+routed once, and SLVT cells off the clock network take their LVT flavour
+where setup at SS allows. Its trial run B16, from release 1.0's placement,
+needed no repair after routing and gave the figures in the second table
+([runs/b15-b16-recovery-trial.rst](runs/b15-b16-recovery-trial.rst)); no
+`make signoff` has run on it.
 
 ## Targets and results
 
-Revision A, run B11: `make signoff` from a clean checkout (commit 4027318),
+Release 1.0, revision A, run B11: `make signoff` from a clean checkout (commit 4027318),
 revision A's flow to GDS on 8 threads, the whole `signoff` run with
 `--record` and `make own-checks` on its final database. Run B12's sign-off of
 the same database gave the same figures.
@@ -86,6 +89,21 @@ rewired. The new paths, timed alone by `make respin-timing`: worst setup
 113.6 ps and hold 42.9 ps at SS in func, 510.2 and 16.7 ps at FF in func,
 797.0 and 42.9 ps at SS in shift, 895.7 and 16.7 ps at FF in shift.
 
+Release 1.1, trial run B16 of revision A against release 1.0's run B11 (B15
+rebuilt B11's database to measure the base; flow figures on extracted wires,
+not sign-off's):
+
+| Figure | Release 1.0 (B11, B15) | Release 1.1 target | Trial B16 |
+|---|---|---|---|
+| Hold repair cells, all stages | 7,972 (tree 2,383, global route 5,455, extracted wires 134) | at most 2,500 | 1,432 (919, 513, 0) |
+| Placed standard cells | 112,325 | at most 110,000 | 105,885 |
+| Whole-design detailed routes | 2 | 1 | 1 (the extracted wires left no miss) |
+| Spares | 1.88% (2,116 of 112,336 instances) | 2.0% give or take 0.2 | 2.00% (2,116 of 105,896), distance and ties not checked on B16 |
+| Standard-cell leakage at SS (scripts/power_report.tcl) | 2.11 mW on B15's database before its repair on extracted wires (its final database not yet reported) | at least 25% lower | not yet reported |
+| SLVT share | 17.8% | at most 32% | 1.3% (1,357 of 105,885) |
+| Setup at SS, hold at FF (flow) | +17.0 ps, +2.1 ps | met | +10.6 ps, +0.9 ps (inputs launched 20 ps early) |
+| Total power at SS (sign-off) | 117.3 mW | at most 117.3 mW | not yet run |
+
 The runs are listed in [runs/index.rst](runs/index.rst), and the figures
 that run B12's two sign-off runs recorded are in [runs/signoff.csv](runs/signoff.csv).
 Timing and power that involve the fakeram macros rest on their typical-only
@@ -93,11 +111,20 @@ views and the configured macro power, so they are estimates.
 
 ## Open items
 
-- No `make signoff` has been run from a fresh clone of the release commit.
-  Runs B12 and B13 ran it in the clone of run B11, whose revision A was
-  built from a clean checkout of commit 4027318; A's flow inputs did not
-  change since, so `make` reused that database (3 h 39 min to rebuild on
-  the machine of B11).
+- Release 1.1 has no sign-off run yet. Its closing run is `make signoff`
+  from a fresh clone of the release commit; the trial B16 ran its stages
+  from release 1.0's placement, and its databases were not judged by
+  `signoff`, by the own checks or by revision B's respin.
+- The committed hand-off views under `views/` must come from the release's
+  own databases, since sign-off's `rebuilt` check compares them with the
+  views that `make signoff` writes. They are not committed yet, so until
+  they are, `rebuilt` fails for both revisions.
+- B16's worst hold endpoint at FF is 0.9 ps on the extracted wires (a window
+  macro's `ce_in`, inputs launched 20 ps early), and its setup at SS is
+  +10.6 ps after the SLVT to LVT swap, which keeps 10 ps on every path it
+  touches. A build whose route differs a little (B16's tree stage was not
+  repeatable byte for byte, now fixed) can take the repair and the second
+  route.
 - Revision B's frozen check excepts the 11 nets that gain a new VIA12
   (`frozen.except` in `signoff/motion_estimator_revb.toml`), since the check
   counts a VIA12's cut as a change of M1. A change of M1 on those 11 nets
@@ -116,33 +143,21 @@ views and the configured macro power, so they are estimates.
 - The rtl check proves every compare point but two sums of the padding unit
   (`line_sum[10]` and `line_sum[22]`), which rest on 20,000 random cycles
   (run B12, revision A; on revision B only `line_sum[10]` of 53,428 points).
+- The bench's workload figure moves by about 11 cycles per block with the
+  random read latency (seeds 1 to 40: 2,128 to 2,139 on revision A), so it
+  cannot tell the two revisions apart (specification, Throughput).
 - CI takes 27 to 55 minutes against an aim of 20 (1,646 s for `.ci/run`
   on a clean clone of commit 28ec8c6 with an empty HOME, beside run B12's
   respin; 1,596 s on commit cf167dc beside run B11's synthesis and placement; 3,295 s on commit
   e351d37 on an earlier machine), most of it the timing-driven global
   placement of 101,000 cells. No check was dropped to shorten it.
 - Weaknesses of the route rounds (the clock move's and the respin's): the
-  code that walks a net's wire shapes is repeated in `flow/route_held.py`,
-  `flow/route_check.py`, `flow/respin_access.py` and
-  `tests/cases/route_check_short.py`; the route check does not act on
-  markers with one source (wire ends cut at its box edges), so a real
-  one-source marker there would pass; and a round routes held neighbours
-  again, so it can move wires that were clean.
-- The chain routes the whole design twice. Hold repaired at global route
-  with 15 ps of margin (commit 4027318) did not spare the second route in
-  run B11: on the extracted wires 135 endpoints at FF fell under 10 ps, most
-  of them scan shift paths in the column stripes whose leaf clock skew the
-  global route's estimate misjudged, and 3 spare flops that the clock move
-  puts onto leaf nets after that repair (worst -3.1 ps), so the repair stage
-  repaired and the whole design was routed again (59 min, 44.1 GB peak on 8
-  threads). Nothing else large can run beside that route on this machine's
-  47 GB. The 15 ps margin cost 4,940 hold buffers, which took the spares
-  from 1.95% to 1.88% of instances; neither the margin nor the clock move's
-  place in the chain has been changed back or tried otherwise since.
-- `flow/route_check.py` exits 0 after printing `ROUTE CHECK FAIL`; every
-  caller reads its verdict line instead. Its exit status stays as it is
-  until the route stages are rebuilt, since the script is an input of the
-  clock move's stage.
+  route check does not act on markers with one source (wire ends cut at its
+  box edges), so a real one-source marker there would pass; and a round
+  routes held neighbours again, so it can move wires that were clean.
+- The hold margins by class act through extra hold uncertainty on a scan
+  flop's clock pin, which also captures its D, so the D paths of flops
+  across leaves or behind a port get the larger margin too.
 
 ## Tools
 
@@ -162,12 +177,16 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
 | `make cts`, `make grt`, `make route` | clock tree, global and detailed routing into `build/backend` |
 | `make eco` | on extracted wires, a decision and, only where setup, hold or slew (after a trial SLVT swap) misses, slew, setup and hold repair, then a new global route and detailed route of the whole design (`flow/eco_reroute.tcl`); otherwise the routed database goes on unchanged |
 | `make slew` | on the routed database, the drivers of pins over 300 ps of slew at SS take their cell's SLVT flavour (same outline and pins, no wire changed) |
+| `make leakage` | on the routed database after the slew stage, SLVT cells off the clock network take their LVT flavour where the worst path through them keeps 10 ps of setup at SS; paths under that, hold under 2 ps at FF and pins over 300 ps of slew give their cells back |
+| `make power-activity`, `make power-report` | the workload's activity on the final netlist (through `signoff run --only power`), then leakage, internal and switching power at SS by group (clock network, registers, combinational, spares, macros) on the extracted wires; `make power-report-bad` must fail without the SPEF, without the activity and on the ports' activity alone |
+| `scripts/hold_classes.tcl`, `scripts/hold_class_table.py` | hold slack at FF by class (scan-in hops, shift hops within and across leaves, data paths) on a database, on the global route's estimate or a SPEF, and the table of the change between two stages |
+| `scripts/hold_cells.py` | hold repair cells added by each stage, from the stage databases in chain order |
 | `make final`, `make gds` | fill, final database, DEF and SPEF, then the GDS through KLayout with the platform's layer table |
 | `make layout-picture` | the final database by unit, and its placement density, as PNG |
 | `scripts/hold_paths.tcl` | worst hold paths at FF on a routed database with its SPEF, and the endpoints under 10 ps by unit and kind (scan, data, input); `HOLD_EARLY` launches the inputs early as the repair stages do |
 | `make signoff` | everything from a clean checkout for both revisions: A's flow to GDS, the whole `signoff` run of A (recorded in `runs/signoff.csv`) and its own checks, B's synthesis and respin, the whole `signoff` run of B and its own checks, the layout picture and the hand-off views; ends in `MAKE SIGNOFF PASS` only when both runs end in `SIGNOFF PASS` and every own check passes; hours, outside CI |
 | `make own-checks` | the own checks on the final database: four-state reset, padding latency, scan flush, clock insertion and skew at SS and FF, spare distance, spare ties, SLVT share, feed points |
-| `make views` | abstract LEF, Liberty models at SS and FF (one corner a session), netlist, SPEF and SDC in `build/views` |
+| `make views` | abstract LEF, Liberty models at SS and FF (one corner a session), netlist, SPEF and SDC in `build/views`; the LEF, Liberty and SDC files are also kept under `views/`, and sign-off's `rebuilt` check compares the two |
 | `make x-check` | four-state reset check in Icarus |
 | `make scan-flush` | structural trace and shift simulation of all nine scan chains of the placed netlist |
 | `make slvt-check`, `make spare-check`, `make spare-ties`, `make clock-report` | single own checks; each has a `-bad` or `-test` twin that must fail |
