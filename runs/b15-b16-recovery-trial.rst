@@ -134,6 +134,55 @@ listed``: with no register to move, the list of nets to route holds one
 empty line, and ``flow/route_rounds.sh`` tested only that the file was not
 empty. It now looks for a net name in it.
 
+Power
+-----
+
+``scripts/power_report.tcl`` at SS on each final database, its SPEF and the
+activity that ``signoff run --only power`` wrote for it from the workload
+(excerpts ``b15-power.rpt`` and ``b16-power.rpt``; mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - B15 leakage
+     - B16 leakage
+     - B15 total
+     - B16 total
+   * - clock network
+     - 0.380
+     - 0.380
+     - 10.213
+     - 10.194
+   * - registers
+     - 0.436
+     - 0.436
+     - 14.679
+     - 14.683
+   * - combinational
+     - 1.286
+     - 0.334
+     - 10.744
+     - 8.651
+   * - spares
+     - 0.010
+     - 0.010
+     - 0.370
+     - 0.371
+   * - standard cells
+     - 2.112
+     - 1.160
+     - 36.006
+     - 33.900
+
+Standard-cell leakage at SS fell by 45.1%, nearly all of it in the
+combinational group that the SLVT swap reached. Sign-off's power check,
+run alone on each database, read 117.3 mW for B15 (B11's figure) and
+115.19 mW for B16; the report's own total with the configured macro power is
+117.02 and 114.91 mW. B15's final database has B11's SHA-256
+(``8ffdd917...``). On B16 the spare distance check passed (2.00% of 105,896
+instances, farthest site 17.5 um) and so did the SLVT share check.
+
 Hold slack by class
 -------------------
 
@@ -237,5 +286,5 @@ What was not run
 respin on it: its database comes from stages run by hand around B15's route,
 and B16's tree stage is not repeatable byte for byte (a list of nets was
 sorted by their memory addresses; a second run of the same stage gave the
-same log but another database). That sort is by name now. B15's second
-route and final stages finish after this record was written.
+same log but another database). That sort is by name now. The spare ties
+check, the scan flush and the clock report were not run on B16.

@@ -98,11 +98,11 @@ not sign-off's):
 | Hold repair cells, all stages | 7,972 (tree 2,383, global route 5,455, extracted wires 134) | at most 2,500 | 1,432 (919, 513, 0) |
 | Placed standard cells | 112,325 | at most 110,000 | 105,885 |
 | Whole-design detailed routes | 2 | 1 | 1 (the extracted wires left no miss) |
-| Spares | 1.88% (2,116 of 112,336 instances) | 2.0% give or take 0.2 | 2.00% (2,116 of 105,896), distance and ties not checked on B16 |
-| Standard-cell leakage at SS (scripts/power_report.tcl) | 2.11 mW on B15's database before its repair on extracted wires (its final database not yet reported) | at least 25% lower | not yet reported |
+| Spares | 1.88% (2,116 of 112,336 instances) | 2.0% give or take 0.2 | 2.00% (2,116 of 105,896), farthest site 17.5 um; ties not checked on B16 |
+| Standard-cell leakage at SS (scripts/power_report.tcl) | 2.112 mW (B15's final database, the same as B11's) | at least 25% lower | 1.160 mW, 45.1% lower |
 | SLVT share | 17.8% | at most 32% | 1.3% (1,357 of 105,885) |
 | Setup at SS, hold at FF (flow) | +17.0 ps, +2.1 ps | met | +10.6 ps, +0.9 ps (inputs launched 20 ps early) |
-| Total power at SS (sign-off) | 117.3 mW | at most 117.3 mW | not yet run |
+| Total power at SS (sign-off) | 117.3 mW | at most 117.3 mW | 115.19 mW (`signoff run --only power`, not a whole sign-off run) |
 
 The runs are listed in [runs/index.rst](runs/index.rst), and the figures
 that run B12's two sign-off runs recorded are in [runs/signoff.csv](runs/signoff.csv).
