@@ -12,7 +12,7 @@ RESPIN_OUT  := $(REVB_BUILD)/respin
 RESPIN_LOGS := $(RESPIN_OUT)/logs
 RESPIN_ENV  := RESPIN_OUT=$(RESPIN_OUT) RESPIN_TARGET=$(REVB_TARGET) RESPIN_THREADS=$(RESPIN_THREADS)
 RESPIN_SCRIPTS := flow/respin_access.py flow/respin_b.tcl flow/respin_pins.py flow/route_held.py \
-  flow/splice_routes.py flow/respin_final.tcl flow/route_check.py
+  flow/splice_routes.py flow/respin_final.tcl flow/route_check.py flow/wire_shapes.py
 RESPIN_MODES := func shift
 RESPIN_STAGES := access netlist pins route splice final gds $(addprefix sdc_,$(RESPIN_MODES))
 # Rounds of the route: A's nets that the route check finds in a marker beside a

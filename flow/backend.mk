@@ -45,7 +45,7 @@ $(eval $(call backend_stamp,cts,$(BACKEND_COMMON) $(PLACE_ODB) flow/cts.tcl flow
 $(eval $(call backend_stamp,grt,$(BACKEND_COMMON) $(BACKEND)/5_cts.odb flow/global_route.tcl flow/hold_inputs.tcl flow/hold_classes.tcl))
 $(eval $(call backend_stamp,route,$(BACKEND_COMMON) $(BACKEND)/6_grt.odb flow/route.tcl))
 ROUTE_ROUND_SCRIPTS := flow/route_rounds.sh flow/eco_route.tcl flow/route_held.py flow/splice_routes.py \
-  flow/route_check.py flow/clear_wires.tcl
+  flow/route_check.py flow/clear_wires.tcl flow/wire_shapes.py
 $(eval $(call backend_stamp,clock_move,$(BACKEND)/7_route.odb flow/clock_move.py $(ROUTE_ROUND_SCRIPTS)))
 $(eval $(call backend_stamp,eco_timing,$(BACKEND_COMMON) $(BACKEND)/7_clock.odb flow/eco_extract.tcl flow/eco_timing.tcl \
   flow/hold_inputs.tcl flow/hold_classes.tcl flow/slew_swap.tcl))
@@ -168,7 +168,7 @@ spare-ties-bad: $(BACKEND)/8_final.odb
 ROUTE_CHECK_FALLBACK := apb_paddr[2]
 route-check-bad: $(BACKEND)/8_final.odb
 	mkdir -p $(BACKEND)/tests
-	{ awk '{ print $$1; exit }' $(BACKEND)/eco_nets.txt; echo '$(ROUTE_CHECK_FALLBACK)'; } | head -1 \
+	{ awk '{ print $$1; exit }' $(BACKEND)/eco_nets.txt; echo '$(ROUTE_CHECK_FALLBACK)'; } | sed -n 1p \
 	  > $(BACKEND)/tests/route_check_net.txt
 	test -s $(BACKEND)/tests/route_check_net.txt
 	openroad -python -exit -threads 4 flow/route_check.py $< $(BACKEND)/tests/route_check_net.txt \
