@@ -168,7 +168,7 @@ columns) at k = 1 and at the largest k of the piece, because A is
 monotonic in t and in k.
 It is clamped to 0 to 1919, so no fetch leaves the neighbour.
 For 16 window rows the range is at most 48 samples, since the scale changes
-by 3.2% over the band and |t - 959.5| is at most 984.
+by 3.2% over the band and ``|t - 959.5|`` is at most 984.
 Its layout depends on how the neighbour is stored (``NBR_MODE`` edge):
 
 .. list-table::

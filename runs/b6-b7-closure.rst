@@ -1,5 +1,5 @@
 B6 and B7: revision A from an empty build folder to sign-off
-===========================================================
+============================================================
 
 Run B6 built revision A from an empty ``build/`` (a link to a folder under
 /var/cache) at commit 19bc113, whose flow files are those of a454b98, with

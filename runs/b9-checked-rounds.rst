@@ -1,5 +1,5 @@
 B9: revision A from an empty build folder, with the repair route in checked rounds
-================================================================================
+==================================================================================
 
 Run B9 built revision A from an empty ``build/`` (a link to a folder under
 /var/cache, on a freshly set-up machine) in a clean clone of commit e19185d,

@@ -1,5 +1,5 @@
 P3: placement with per-bank funnel selects and the faster padding unit
-=====================================================================
+======================================================================
 
 Run P3 placed commit 5948362 (per-bank select and output registers in the
 funnel shifters, padding unit reading each staging word once) with
