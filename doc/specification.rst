@@ -691,10 +691,17 @@ amount for each kind of path, so the margin at global route is set by
 class.
 A scan flop is classed by what drives its SI: a ``scan_in`` port, a flop on
 the same leaf net, or a flop on another leaf.
-Every other endpoint is a data path.
+Every other endpoint is a data path, classed by its ends: into a macro's
+input pin (macro), from an input port (port), or between registers (data).
 The table gives, for the endpoints that were within 10 ps of their margin at
-global route in run B15, how much hold slack at FF they lost on the
+global route in run B17, how much hold slack at FF they lost on the
 extracted wires (inputs 20 ps early).
+B17 ran with margins of 25, 10, 18 and 10 ps for the scan-in, within,
+across and data classes, the last also for paths from ports and into
+macros; its extracted wires left two port paths under 0 ps
+(``u_current/offer_data[94]``, -1.1 ps, from ``cur_data[94]``, 12.4 ps at
+global route), so the port and macro classes have a margin of their own
+since then.
 
 .. list-table::
    :header-rows: 1
@@ -715,31 +722,50 @@ extracted wires (inputs 20 ps early).
      - 10
      - 9,002
      - 0.6
-     - 5.1
+     - 5.9
      - 10.1
    * - shift hop across leaves
      - 18
      - 276
      - 0.8
-     - 9.7
+     - 9.2
      - 12.4
-   * - data path
+   * - data between registers
      - 10
-     - 300
-     - 1.4
-     - 16.2
-     - 0.9
+     - 150
+     - 0.1
+     - 9.9
+     - 7.8
+   * - data from an input port
+     - 25 (10 in B17)
+     - 78
+     - 4.0
+     - 15.4
+     - -1.1
+   * - data into a macro pin
+     - 25 (10 in B17)
+     - 72
+     - 1.9
+     - 16.9
+     - 0.2
 
-The repair runs with the data margin, and a scan flop of another class gets
-the difference as extra hold uncertainty on its clock pin.
-That pin also captures the flop's D, so a flop within a leaf keeps the data
-margin, and a flop across leaves or behind a port gives its D paths the
+The repair runs with the data margin.
+The inputs, which launch 20 ps early for hold, launch 15 ps earlier during
+the repair, which gives every path from a port the port margin, scan-in
+hops included.
+A scan flop of another class gets the rest of its class's extra margin as
+hold uncertainty on its clock pin, and each macro's clock pin gets the
+macro class's.
+A flop's clock pin also captures its D, so a flop within a leaf keeps the
+data margin, and a flop across leaves or behind a port gives its D paths the
 larger margin too.
-The worst data loss was a window macro's ``ce_in`` (17.1 ps at global route,
-0.9 ps extracted).
-Over all endpoints under 40 ps the scan-in hops lost up to 44.5 ps (from
-53.1 ps at global route), because the first flop of a chain can lie far
-from its port, so that class keeps a margin above the others even though
+A port path and a macro pin's wire are long and run across the die, where
+the global route's estimate of the wire is least like the route; their
+worst losses (15.4 and 16.9 ps) are about 1.7 times those between
+registers.
+Over all endpoints under 40 ps the scan-in hops lost up to 45.0 ps (from
+53.1 ps at global route, run B17), because the first flop of a chain can lie
+far from its port, so that class keeps a margin above the others even though
 none of its hops came near it.
 
 Threshold voltages

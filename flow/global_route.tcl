@@ -42,8 +42,8 @@ source flow/hold_classes.tcl
 launch_inputs_early 20
 set classes [hold_classes]
 # 8 ps is the hold uncertainty of constraints/block.sdc.
-repair_timing -hold -hold_margin [apply_hold_margins $classes $hold_margins 8]
-clear_hold_margins $classes
+repair_timing -hold -hold_margin [apply_hold_margins $classes $hold_margins 8 20]
+clear_hold_margins $classes 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/6_grt_congestion_repair.rpt -verbose
 check_placement -verbose

@@ -46,7 +46,11 @@ for end, (kind, before) in earlier.items():
 print(f"Endpoints under {args.under:g} ps at FF at either stage, found at both ({args.earlier} -> {args.later})")
 print(f"{'class':8} {'endpoints':>9} {'worst before':>12} {'worst after':>11} {'mean drop':>9} "
       f"{'99% drop':>8} {'worst drop':>10} {'under 0 after':>13}")
-for kind in ("scan_in", "within", "across", "data"):
+kinds = ("scan_in", "within", "across", "port", "macro", "data")
+unknown = sorted(set(classes) - set(kinds))
+if unknown:
+    sys.exit(f"HOLD TABLE FAIL: unknown classes {' '.join(unknown)}")
+for kind in kinds:
     rows = classes.get(kind, [])
     if not rows:
         print(f"{kind:8} {0:>9}")
