@@ -229,3 +229,23 @@ Area is the standard-cell and macro area from the placer.
      - 0 router markers
      - 30,225
      - `b15-b16-recovery-trial.rst`
+   * - B17
+     - c106019
+     - make signoff from a clean clone, stopped after the repair stage's decision: two input-port paths at -1.1 and -0.6 ps at FF (inputs 20 ps early) would have taken the repair and a second route
+     - +33.1 (extracted)
+     - 0.0
+     - -1.1 (FF, inputs 20 ps early)
+     - none
+     - 0 router markers
+     - not finished
+     - `b17-b18-release-build.rst`
+   * - B18
+     - 6fa2f00
+     - B17's clone from its tree database with margins of 25 ps for port and macro paths: one route, A signed off except the open rebuilt check (29 passed), A's views committed; revision B's respin failed (markers after round 3)
+     - +10.2
+     - 0.0
+     - +7.5 (FF)
+     - none
+     - 0 router markers; A's routing check and deck clean
+     - 30,247
+     - `b17-b18-release-build.rst`

@@ -50,9 +50,12 @@ scan chains are put on the clock tree's leaves before any hold repair, hold
 margins at global route are set by class of path, the whole design is
 routed once, and SLVT cells off the clock network take their LVT flavour
 where setup at SS allows. Its trial run B16, from release 1.0's placement,
-needed no repair after routing and gave the figures in the second table
-([runs/b15-b16-recovery-trial.rst](runs/b15-b16-recovery-trial.rst)); no
-`make signoff` has run on it.
+needed no repair after routing
+([runs/b15-b16-recovery-trial.rst](runs/b15-b16-recovery-trial.rst)). Run
+B18 built revision A of commit 6fa2f00 from a clean clone with one route,
+and `signoff` passed 29 checks on it with only `rebuilt` open; revision B's
+respin on it failed, so neither revision is signed off on release 1.1
+(second table, open items).
 
 ## Targets and results
 
@@ -89,20 +92,25 @@ rewired. The new paths, timed alone by `make respin-timing`: worst setup
 113.6 ps and hold 42.9 ps at SS in func, 510.2 and 16.7 ps at FF in func,
 797.0 and 42.9 ps at SS in shift, 895.7 and 16.7 ps at FF in shift.
 
-Release 1.1, trial run B16 of revision A against release 1.0's run B11 (B15
-rebuilt B11's database to measure the base; flow figures on extracted wires,
-not sign-off's):
+Release 1.1 of revision A: trial run B16 (from release 1.0's placement) and
+run B18 (commit 6fa2f00 in a clean clone, with the stages before global
+route from run B17 at c106019, whose inputs are the same; record
+[runs/b17-b18-release-build.rst](runs/b17-b18-release-build.rst)). B18 is
+not the release's closing run: revision B's respin failed on it, and its
+sign-off run of A was OPEN only on `rebuilt`, for want of committed views.
 
-| Figure | Release 1.0 (B11, B15) | Release 1.1 target | Trial B16 |
-|---|---|---|---|
-| Hold repair cells, all stages | 7,972 (tree 2,383, global route 5,455, extracted wires 134) | at most 2,500 | 1,432 (919, 513, 0) |
-| Placed standard cells | 112,325 | at most 110,000 | 105,885 |
-| Whole-design detailed routes | 2 | 1 | 1 (the extracted wires left no miss) |
-| Spares | 1.88% (2,116 of 112,336 instances) | 2.0% give or take 0.2 | 2.00% (2,116 of 105,896), farthest site 17.5 um; ties not checked on B16 |
-| Standard-cell leakage at SS (scripts/power_report.tcl) | 2.112 mW (B15's final database, the same as B11's) | at least 25% lower | 1.160 mW, 45.1% lower |
-| SLVT share | 17.8% | at most 32% | 1.3% (1,357 of 105,885) |
-| Setup at SS, hold at FF (flow) | +17.0 ps, +2.1 ps | met | +10.6 ps, +0.9 ps (inputs launched 20 ps early) |
-| Total power at SS (sign-off) | 117.3 mW | at most 117.3 mW | 115.19 mW (`signoff run --only power`, not a whole sign-off run) |
+| Figure | Release 1.0 (B11, B15) | Release 1.1 target | Trial B16 | B18 |
+|---|---|---|---|---|
+| Hold repair cells, all stages | 7,972 (tree 2,383, global route 5,455, extracted wires 134) | at most 2,500 | 1,432 (919, 513, 0) | 1,652 (919, 733, 0) |
+| Placed standard cells | 112,325 | at most 110,000 | 105,885 | 106,105 |
+| Whole-design detailed routes | 2 | 1 | 1 (the extracted wires left no miss) | 1 (decision: no repair) |
+| Spares | 1.88% (2,116 of 112,336 instances) | 2.0% give or take 0.2 | 2.00% (2,116 of 105,896), farthest site 17.5 um; ties not checked on B16 | 1.99% (2,116 of 106,116), farthest site 17.5 um, 4,048 of 4,048 ties on M2 or above |
+| Standard-cell leakage at SS (scripts/power_report.tcl) | 2.112 mW (B15's final database, the same as B11's) | at least 25% lower | 1.160 mW, 45.1% lower | 1.161 mW, 45.0% lower |
+| SLVT share | 17.8% | at most 32% | 1.3% (1,357 of 105,885) | 1.3% (1,367 of 106,105) |
+| Setup at SS, hold at FF | +17.0 ps, +2.1 ps (sign-off) | met | +10.6 ps, +0.9 ps (flow, inputs launched 20 ps early) | +10.2 ps, +7.5 ps (sign-off) |
+| Total power at SS (sign-off) | 117.3 mW | at most 117.3 mW | 115.19 mW (`signoff run --only power`) | 115.2 mW |
+| Insertion delay, skew at SS (scripts/clock_report.tcl) | 335.3 ps latest, 51.5 ps | at most 350, 80 | not run | 335.3 ps latest, 43.1 ps; port registers within 17.5 ps |
+| Revision B | signed off (B12) | signed off | not run | respin failed (markers 8, 4, 5, 5 after rounds 0 to 3) |
 
 The runs are listed in [runs/index.rst](runs/index.rst), and the figures
 that run B12's two sign-off runs recorded are in [runs/signoff.csv](runs/signoff.csv).
@@ -111,20 +119,24 @@ views and the configured macro power, so they are estimates.
 
 ## Open items
 
-- Release 1.1 has no sign-off run yet. Its closing run is `make signoff`
-  from a fresh clone of the release commit; the trial B16 ran its stages
-  from release 1.0's placement, and its databases were not judged by
-  `signoff`, by the own checks or by revision B's respin.
-- The committed hand-off views under `views/` must come from the release's
-  own databases, since sign-off's `rebuilt` check compares them with the
-  views that `make signoff` writes. They are not committed yet, so until
-  they are, `rebuilt` fails for both revisions.
-- B16's worst hold endpoint at FF is 0.9 ps on the extracted wires (a window
-  macro's `ce_in`, inputs launched 20 ps early), and its setup at SS is
-  +10.6 ps after the SLVT to LVT swap, which keeps 10 ps on every path it
-  touches. A build whose route differs a little (B16's tree stage was not
-  repeatable byte for byte, now fixed) can take the repair and the second
-  route.
+- Release 1.1 has no closing run yet: `make signoff` from a fresh clone of
+  the release commit. Run B18 built revision A of commit 6fa2f00, and its
+  sign-off run of A passed 29 checks with `rebuilt` open (no views were
+  committed then); the views that B18 wrote are now under `views/reva`, and
+  `signoff run --only rebuilt` passed 5 of 5 with them. The closing run
+  must rebuild A's databases byte for byte for that check to pass again
+  (placement and tree stage were each seen to repeat; B15 repeated B11's
+  whole chain).
+- Revision B's respin on release 1.1's revision A fails (run B18): 8, 4,
+  5 and 5 markers between two objects after rounds 0 to 3, every marker of
+  round 0 a Corner Spacing pair on M3 or M4 between a rewired net and a
+  neighbour. The cause is not traced; revision B has no views, sign-off run
+  or own checks on release 1.1, and `signoff/pending` keeps B's `rebuilt`.
+- B18's worst hold endpoint at FF after the route is a macro pin at 7.5 ps
+  (inputs 20 ps early), and its worst setup at global route was an input
+  port's path at +6.7 ps, through the hold buffers that the port class's
+  margin added; the final setup is +10.2 ps, which the SLVT to LVT swap
+  keeps at 10 ps on every path it touches.
 - Revision B's frozen check excepts the 11 nets that gain a new VIA12
   (`frozen.except` in `signoff/motion_estimator_revb.toml`), since the check
   counts a VIA12's cut as a change of M1. A change of M1 on those 11 nets
