@@ -163,7 +163,14 @@ net and a neighbour (among them ``net6964``, the B input of
 ``spare_4_and2_0``, in three). Release 1.0's respin converged in three
 rounds (14, 1, 0). Revision B's views, sign-off run and own checks were not
 run on B18, and the cause is not traced yet. A second run of the respin
-on the same database gave 8 markers in round 0 again.
+on the same database gave the same markers in rounds 0 to 2 (8, 4, 5).
+The markers move from round to round: each round routes again the nets of
+A in the last round's markers, and the next round's markers lie between
+those nets and further neighbours of A. Around (89 to 91, 44 to 45) um,
+where ``net6964`` runs past ``u_fill``, round 0 marked ``net6964`` against
+``u_fill/_1317_``, round 1 ``_1317_`` against ``_1525_``, and round 2
+``_1525_`` against ``_1545_``, ``_1537_`` and ``_0006_``; every box is a
+Corner Spacing of 3 to 18 nm on M2 to M4.
 
 Before and after
 ----------------

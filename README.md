@@ -130,7 +130,10 @@ views and the configured macro power, so they are estimates.
 - Revision B's respin on release 1.1's revision A fails (run B18): 8, 4,
   5 and 5 markers between two objects after rounds 0 to 3, every marker of
   round 0 a Corner Spacing pair on M3 or M4 between a rewired net and a
-  neighbour. The cause is not traced; revision B has no views, sign-off run
+  neighbour; each round's markers lie between the nets of A that the
+  round routed again and further neighbours (a chase around
+  `net6964` and `u_fill` at about (90, 44) um), which is the route rounds'
+  known weakness below. The cause is not traced; revision B has no views, sign-off run
   or own checks on release 1.1, and `signoff/pending` keeps B's `rebuilt`.
 - B18's worst hold endpoint at FF after the route is a macro pin at 7.5 ps
   (inputs 20 ps early), and its worst setup at global route was an input
