@@ -15,11 +15,14 @@ RESPIN_SCRIPTS := flow/respin_access.py flow/respin_b.tcl flow/respin_pins.py fl
   flow/splice_routes.py flow/respin_final.tcl flow/route_check.py flow/wire_shapes.py
 RESPIN_MODES := func shift
 RESPIN_STAGES := access netlist pins route splice final gds $(addprefix sdc_,$(RESPIN_MODES))
-# Rounds of the route: A's nets that the route check finds in a marker beside a
-# new wire (flow/route_check.py) lose their wires and are routed again with the
-# touched nets in the next round, from A's database each time.
+# Rounds of the route: each marker between two objects that the route check
+# finds beside a new wire (flow/route_check.py) becomes a keep-out for the new
+# wires in the next round (flow/respin_pins.py), which routes the touched nets
+# again from A's database. A's nets keep their wires, so the list of A's nets
+# routed again (flow/respin_b.tcl, scripts/def_wiring_diff.py) stays empty.
 RESPIN_ROUNDS := 0 1 2 3
 RESPIN_REROUTE := $(RESPIN_OUT)/respin_reroute.txt
+RESPIN_KEEPOUTS := $(RESPIN_OUT)/respin_keepouts.txt
 
 # $(call respin_timed,NAME) runs a command under /usr/bin/time, with its figures in RESPIN_LOGS.
 respin_timed = /usr/bin/time -v -o $(RESPIN_LOGS)/$(1).time
@@ -66,8 +69,9 @@ $(REVB_TARGET).odb: $(REVA_STAMP) $(RESPIN_SCRIPTS)
 	$(RESPIN_ENV) $(call respin_timed,access) openroad -python -exit flow/respin_access.py $(REVA_ODB) \
 	  2>&1 | tee $(RESPIN_LOGS)/access.log
 	: > $(RESPIN_REROUTE)
+	: > $(RESPIN_KEEPOUTS)
 	for round in $(RESPIN_ROUNDS); do \
-	  echo "== Respin round $$round, $$(wc -l < $(RESPIN_REROUTE)) nets of A routed again"; \
+	  echo "== Respin round $$round, $$(wc -l < $(RESPIN_KEEPOUTS)) keep-outs"; \
 	  $(RESPIN_ENV) REVA_ODB=$(REVA_ODB) RESPIN_REROUTE=$(RESPIN_REROUTE) $(call respin_timed,netlist) \
 	    openroad -exit -no_init -threads $(RESPIN_THREADS) flow/respin_b.tcl 2>&1 | tee $(RESPIN_LOGS)/netlist.log || exit 1; \
 	  $(RESPIN_ENV) $(call respin_timed,pins) openroad -python -exit flow/respin_pins.py 2>&1 | tee $(RESPIN_LOGS)/pins.log || exit 1; \
@@ -90,10 +94,13 @@ $(REVB_TARGET).odb: $(REVA_STAMP) $(RESPIN_SCRIPTS)
 	  fi; \
 	  [ $$status -eq 1 ] || { echo "RESPIN ROUNDS FAIL: the route check of round $$round did not finish (status $$status)"; exit 1; }; \
 	  grep -q '^ROUTE CHECK FAIL: [1-9][0-9]* markers between two objects' $(RESPIN_LOGS)/check_$$round.log || exit 1; \
-	  grep -vxF -f $(RESPIN_OUT)/respin_nets.txt $(RESPIN_OUT)/round$$round.check.nets \
-	    | sort -u - $(RESPIN_REROUTE) > $(RESPIN_REROUTE).next || true; \
-	  cmp -s $(RESPIN_REROUTE) $(RESPIN_REROUTE).next && { echo "RESPIN ROUNDS FAIL: no new net of A to route again"; exit 1; }; \
-	  mv $(RESPIN_REROUTE).next $(RESPIN_REROUTE); \
+	  awk '$$1 == "pair" { for (i = 1; i <= NF; i++) if ($$i == "at") at = i; \
+	    if ($$(at + 5) != "on" || $$(at + 6) != "Layer") { print "unparsed: " $$0 > "/dev/stderr"; exit 1 } \
+	    print $$NF, $$(at + 1), $$(at + 2), $$(at + 3), $$(at + 4) }' $(RESPIN_OUT)/round$$round.check.rpt \
+	    > $(RESPIN_KEEPOUTS).round || { echo "RESPIN ROUNDS FAIL: a marker of round $$round not parsed"; exit 1; }; \
+	  sort -u $(RESPIN_KEEPOUTS).round $(RESPIN_KEEPOUTS) > $(RESPIN_KEEPOUTS).next; \
+	  cmp -s $(RESPIN_KEEPOUTS) $(RESPIN_KEEPOUTS).next && { echo "RESPIN ROUNDS FAIL: no new keep-out"; exit 1; }; \
+	  mv $(RESPIN_KEEPOUTS).next $(RESPIN_KEEPOUTS); \
 	done; \
 	echo "RESPIN ROUNDS FAIL: markers left after the last round"; rm -f $@; exit 1
 

@@ -319,9 +319,10 @@ proc via_stub {net} {
   error "[$net getName]: no M2 wire leaves the VIA12 of its last pin"
 }
 
-# Nets routed again without a change of connection: A's nets that the route
-# check of an earlier round (eco/respin.mk) found in a marker beside a new
-# wire. They are touched like the rest, so they lose their wires here.
+# Nets routed again without a change of connection, listed in RESPIN_REROUTE:
+# they are touched like the rest, so they lose their wires here. The rounds of
+# eco/respin.mk now answer a marker with a keep-out for the new wires instead
+# (flow/respin_pins.py) and leave this list empty.
 set rerouted {}
 if {[info exists ::env(RESPIN_REROUTE)] && [file exists $::env(RESPIN_REROUTE)]} {
   set file [open $::env(RESPIN_REROUTE)]

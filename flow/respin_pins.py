@@ -193,9 +193,33 @@ with open(f"{out}/respin_vias.txt", "w") as listing:
             if layer.getType() == "CUT":
                 odb.dbObstruction_create(block, layer, *box)
 
+# Keep-outs
+# The router applies neither corner spacing nor end-of-line rules between a
+# new wire and a held one (flow/route_check.py), so the route check of an
+# earlier round (eco/respin.mk) lists each marker between two objects, and
+# here the box of each becomes a routing obstruction on its layer, grown by
+# the layer's corner spacing (LEF58_CORNERSPACING of the ASAP7 technology LEF:
+# 20 nm on M2 and M3, 40 nm from M4 up). The new wires then keep that spacing
+# from the held corner, and A's nets keep their wires. Run B18's respin routed
+# the marked nets of A again instead, and each round's new wires met further
+# held neighbours (markers 8, 4, 5, 5 after rounds 0 to 3).
+corner_spacing = {"M2": 20, "M3": 20, "M4": 40, "M5": 40, "M6": 40, "M7": 40}
+keepouts = 0
+keepout_file = f"{out}/respin_keepouts.txt"
+if os.path.exists(keepout_file):
+    for line in open(keepout_file):
+        if not line.strip():
+            continue
+        name, *corners = line.split()
+        if name not in corner_spacing or len(corners) != 4:
+            sys.exit(f"PINS FAIL: unparsed keep-out line in {keepout_file}: {line.strip()}")
+        grown = grow(tuple(round(float(v) * dbu) for v in corners), corner_spacing[name], corner_spacing[name])
+        odb.dbObstruction_create(block, tech.findLayer(name), *grown)
+        keepouts += 1
+
 odb.write_def(block, f"{out}/respin_scratch.def")
 print(f"PINS PASS: {len(nets)} nets, {sum(via[4] == 'kept' for via in vias)} VIA12 of A kept, "
       f"{sum(via[4] == 'new' for via in vias)} new, {on_m2} pins with M2 of their own, "
-      f"{len(short_pins)} stand-ins under {min_span} nm (no clear span)")
+      f"{len(short_pins)} stand-ins under {min_span} nm (no clear span), {keepouts} keep-outs")
 for net, x, y in short_pins:
     print(f"Short stand-in: {net} at ({x / dbu:.3f}, {y / dbu:.3f}) um")

@@ -127,14 +127,17 @@ views and the configured macro power, so they are estimates.
   must rebuild A's databases byte for byte for that check to pass again
   (placement and tree stage were each seen to repeat; B15 repeated B11's
   whole chain).
-- Revision B's respin on release 1.1's revision A fails (run B18): 8, 4,
-  5 and 5 markers between two objects after rounds 0 to 3, every marker of
-  round 0 a Corner Spacing pair on M3 or M4 between a rewired net and a
-  neighbour; each round's markers lie between the nets of A that the
-  round routed again and further neighbours (a chase around
-  `net6964` and `u_fill` at about (90, 44) um), which is the route rounds'
-  known weakness below. The cause is not traced; revision B has no views, sign-off run
-  or own checks on release 1.1, and `signoff/pending` keeps B's `rebuilt`.
+- Revision B's respin on release 1.1's revision A failed in run B18: 8,
+  4, 5 and 5 markers between two objects after rounds 0 to 3, every marker
+  of round 0 a Corner Spacing pair on M3 or M4 between a rewired net and a
+  held neighbour of A. The cause: the scratch route's router applies no
+  corner spacing between a new wire and a held one, and each round routed
+  the marked nets of A again from A's database, so every round made new
+  wires beside further held neighbours and the count did not fall. Each
+  marker now becomes a keep-out for the new wires in the next round
+  (grown by the layer's corner spacing), and A's nets keep their wires:
+  on B18's revision A, round 0 gave the same 8 markers and round 1 none
+  (run B19).
 - B18's worst hold endpoint at FF after the route is a macro pin at 7.5 ps
   (inputs 20 ps early), and its worst setup at global route was an input
   port's path at +6.7 ps, through the hold buffers that the port class's
@@ -168,8 +171,10 @@ views and the configured macro power, so they are estimates.
   placement of 101,000 cells. No check was dropped to shorten it.
 - Weaknesses of the route rounds (the clock move's and the respin's): the
   route check does not act on markers with one source (wire ends cut at its
-  box edges), so a real one-source marker there would pass; and a round
-  routes held neighbours again, so it can move wires that were clean.
+  box edges), so a real one-source marker there would pass; the clock
+  move's rounds route held neighbours again, so they can move wires that
+  were clean; and the respin's keep-outs can close a track that a new wire
+  needs, which would end in a route failure rather than a marker.
 - The hold margins by class act through extra hold uncertainty on a scan
   flop's clock pin, which also captures its D, so the D paths of flops
   across leaves or behind a port get the larger margin too.
@@ -208,7 +213,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
 | `make route-check-bad` | the router's checker around one repaired net of the final database (must pass) and around the same net with an M3 segment laid over its neighbour (must fail) |
 | `make revb-sources`, `make revb-bench`, `make revb-cross` | revision B's patched copy of the sources, its bench, and each revision's bench on the other's RTL |
 | `make revb-synth` | synthesis of revision B's patched RTL, the reference for its rtl and equiv checks |
-| `make respin` | revision B from revision A's final database: spares rewired by query, the touched nets routed with every other wire held, in rounds checked by the router's checker (A's nets in a marker beside a new wire are routed again in the next round), database, DEF, netlist, SPEF, GDS and the SDC of each mode in `build/revb` |
+| `make respin` | revision B from revision A's final database: spares rewired by query, the touched nets routed with every other wire held, in rounds checked by the router's checker (each marker between two objects beside a new wire becomes a keep-out for the new wires in the next round; A's nets keep their wires), database, DEF, netlist, SPEF, GDS and the SDC of each mode in `build/revb` |
 | `make respin-timing`, `make respin-check` | revision B's timing at SS and FF in both modes; the XOR of every layer through M1 against A, the count of rewired spares (at most 30) and the untouched wiring |
 | `make respin-xor-bad`, `make respin-count-bad` | the XOR on a copy with one cell moved and the count on 31 rewired spares, which must fail |
 | `make revb-own-checks` | revision B's own checks: timing of the new paths, the XOR, spare count, wiring and route checks, both bad inputs, and each revision's bench on the other's RTL |
