@@ -107,7 +107,13 @@ class Shapes:
 
     # Corner to corner: M2 shapes that overlap the box in neither x nor y must
     # stand 20 nm off in x or in y (the technology's M2 corner spacing), so a
-    # shape on the next track, 18 nm away, needs 20 nm along the track.
+    # shape on the next track, 18 nm away, needs 20 nm along the track. Only a
+    # corner of the merged M2 counts: where another M2 shape goes on past the
+    # facing corner of a rectangle, toward the box in x or in y, that corner
+    # lies on an edge, and the shape that goes on is judged by its own corners
+    # (run B19: a kept VIA12 between a neighbour's VIA12 and VIA23 joined by
+    # its M2 wire on the next track found no clear span, and its 28 nm
+    # stand-in failed sign-off's Min Area on M2).
     def corner_clear(self, box, ignore=()):
         reach = 20
         for i in range((box[0] - reach) // self.dbu, (box[2] + reach) // self.dbu + 1):
@@ -117,9 +123,16 @@ class Shapes:
                         continue
                     gap_x = max(other[0] - box[2], box[0] - other[2])
                     gap_y = max(other[1] - box[3], box[1] - other[3])
-                    if gap_x > 0 and gap_y > 0 and max(gap_x, gap_y) < reach:
+                    if gap_x > 0 and gap_y > 0 and max(gap_x, gap_y) < reach and self.real_corner(other, box):
                         return False
         return True
+
+    def real_corner(self, other, box):
+        x, step_x = (other[0], -1) if other[0] >= box[2] else (other[2], 1)
+        y, step_y = (other[1], -1) if other[1] >= box[3] else (other[3], 1)
+        beyond = [(x + step_x, y - step_y), (x - step_x, y + step_y)]
+        return not any(name == "M2" and shape != other and shape[0] < px < shape[2] and shape[1] < py < shape[3]
+                       for px, py in beyond for name, shape in self.bins[(px // self.dbu, py // self.dbu)])
 
     # A new VIA12 on a pin's M1 shapes: the whole enclosure (18 by 22 nm) on
     # the pin, on an M2 track, clear of other M2 (end to end 31 nm, side by

@@ -152,7 +152,11 @@ views and the configured macro power, so they are estimates.
 - The respin's stand-in pins are sized by the project's own reading of the
   M2 rules (40 nm at least, 40 nm end to end, 20 nm at corners); the
   router's checker in the rounds does not judge the pins' own shapes, so a
-  miss there shows first in sign-off's routing and drc checks (as in B11).
+  miss there shows first in sign-off's routing and drc checks (as in B11,
+  and in run B19's first respin: one Min Area on M2 at a 28 nm stand-in of
+  `net6964`, whose corner test had counted the corners of a neighbour's
+  via shapes that its M2 wire joins; the test now counts only corners of
+  the merged M2).
 - Two module mutants survive. Mutant 101 (`u_padding.advance` stuck at 1 in
   the logic of `stage4_flip`) is equivalent, and the bench says why beside
   the cube run. Mutant 103 (`u_apb_reset_return.first_stage` never reset)
