@@ -249,3 +249,23 @@ Area is the standard-cell and macro area from the placer.
      - 0 router markers; A's routing check and deck clean
      - 30,247
      - `b17-b18-release-build.rst`
+   * - B19
+     - 15830ea, 79c53df
+     - revision B respun on B18's revision A, each marker a keep-out for the next round: clear in round 1 (8 then 0 markers), 24 nets changed; the first respin's sign-off failed routing on one Min Area at a 28 nm stand-in, the second (corner test on merged M2) passed: SIGNOFF PASS motion_estimator_revb, 30 passed; B's views committed
+     - +10.2
+     - 0.0
+     - +7.5 (FF)
+     - none
+     - 0 router markers; B's routing check and deck clean
+     - 30,247
+     - `b19-respin-keepouts.rst`
+   * - B20
+     - 15830ea
+     - fresh clone, make signoff JOBS=12 after a make of the global-route database: tree and global-route databases byte for byte B18's; stopped by hand during the detailed route
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not routed
+     - 30,247
+     - `b19-respin-keepouts.rst`

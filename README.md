@@ -53,9 +53,13 @@ where setup at SS allows. Its trial run B16, from release 1.0's placement,
 needed no repair after routing
 ([runs/b15-b16-recovery-trial.rst](runs/b15-b16-recovery-trial.rst)). Run
 B18 built revision A of commit 6fa2f00 from a clean clone with one route,
-and `signoff` passed 29 checks on it with only `rebuilt` open; revision B's
-respin on it failed, so neither revision is signed off on release 1.1
-(second table, open items).
+and `signoff` passed 29 checks on it with only `rebuilt` open (its views
+are now committed, and `rebuilt` passes with them). Run B19 respun
+revision B on B18's revision A with the respin of commit 79c53df, and
+`signoff` passed it: `SIGNOFF PASS motion_estimator_revb: 30 passed`
+([runs/b19-respin-keepouts.rst](runs/b19-respin-keepouts.rst)). The
+closing run, both revisions from one `make signoff` in a fresh clone, has
+not been made yet (second table, open items).
 
 ## Targets and results
 
@@ -110,7 +114,7 @@ sign-off run of A was OPEN only on `rebuilt`, for want of committed views.
 | Setup at SS, hold at FF | +17.0 ps, +2.1 ps (sign-off) | met | +10.6 ps, +0.9 ps (flow, inputs launched 20 ps early) | +10.2 ps, +7.5 ps (sign-off) |
 | Total power at SS (sign-off) | 117.3 mW | at most 117.3 mW | 115.19 mW (`signoff run --only power`) | 115.2 mW |
 | Insertion delay, skew at SS (scripts/clock_report.tcl) | 335.3 ps latest, 51.5 ps | at most 350, 80 | not run | 335.3 ps latest, 43.1 ps; port registers within 17.5 ps |
-| Revision B | signed off (B12) | signed off | not run | respin failed (markers 8, 4, 5, 5 after rounds 0 to 3) |
+| Revision B | signed off (B12) | signed off | not run | B18's respin failed (markers 8, 4, 5, 5 after rounds 0 to 3); B19 on B18's A at 79c53df: respin clear in round 1, 24 nets changed, SIGNOFF PASS (30 passed) |
 
 The runs are listed in [runs/index.rst](runs/index.rst), and the figures
 that run B12's two sign-off runs recorded are in [runs/signoff.csv](runs/signoff.csv).
@@ -126,7 +130,10 @@ views and the configured macro power, so they are estimates.
   `signoff run --only rebuilt` passed 5 of 5 with them. The closing run
   must rebuild A's databases byte for byte for that check to pass again
   (placement and tree stage were each seen to repeat; B15 repeated B11's
-  whole chain).
+  whole chain; run B20, a fresh clone of 15830ea, rebuilt the tree and
+  global-route databases byte for byte as B18's and was stopped during
+  the detailed route). Revision B is signed off on B18's A (run B19), not
+  yet in a closing run.
 - Revision B's respin on release 1.1's revision A failed in run B18: 8,
   4, 5 and 5 markers between two objects after rounds 0 to 3, every marker
   of round 0 a Corner Spacing pair on M3 or M4 between a rewired net and a
@@ -136,8 +143,8 @@ views and the configured macro power, so they are estimates.
   wires beside further held neighbours and the count did not fall. Each
   marker now becomes a keep-out for the new wires in the next round
   (grown by the layer's corner spacing), and A's nets keep their wires:
-  on B18's revision A, round 0 gave the same 8 markers and round 1 none
-  (run B19).
+  on B18's revision A, round 0 gave the same 8 markers and round 1 none,
+  and 24 touched nets changed (run B19).
 - B18's worst hold endpoint at FF after the route is a macro pin at 7.5 ps
   (inputs 20 ps early), and its worst setup at global route was an input
   port's path at +6.7 ps, through the hold buffers that the port class's
