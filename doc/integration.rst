@@ -58,7 +58,8 @@ the block's outstanding reads when it asserts.
 The tree figures below are what the sibling engines must be balanced
 against.
 They come from ``scripts/clock_report.tcl`` on the extracted wires of
-revision A's final database of run B11 (``make own-checks``), counted from
+revision A's final database of release 1.1 in its closing run B21 (``make
+own-checks``), counted from
 the clock port to each register's clock pin and each macro's clock pin.
 Revision B has the same tree, since its respin adds no cell and moves none.
 
@@ -72,28 +73,29 @@ Revision B has the same tree, since its respin adds no cell and moves none.
      - Skew (ps)
    * - ``clk``, SS
      - 17,065 and 11 macros
-     - 283.8 / 313.0 / 335.3
-     - 283.8 to 335.3
-     - 51.5
+     - 292.1 / 310.2 / 335.3
+     - 306.1 to 333.8
+     - 43.1
    * - ``clk``, FF
      - 17,065 and 11 macros
-     - 202.6 / 219.1 / 243.0
-     - 204.5 to 233.3
-     - 40.4
+     - 202.8 / 216.9 / 243.3
+     - 210.5 to 232.9
+     - 40.5
    * - ``pclk``, SS
      - 516
-     - 104.0 / 106.4 / 112.0
+     - 103.6 / 106.8 / 112.1
      - none
-     - 8.0
+     - 8.5
    * - ``pclk``, FF
      - 516
-     - 65.5 / 67.9 / 71.9
+     - 65.3 / 68.4 / 73.4
      - none
-     - 6.4
+     - 8.1
 
 The port budgets count from the mean, and every register behind a port lies
-within 16 ps of it at both corners (329 port registers on ``clk``, worst
-15.9 ps at FF; 452 on ``pclk``, worst 5.4 ps at SS).
+within 18 ps of it at both corners (329 port registers on ``clk``, worst
+17.5 ps at SS; 452 on ``pclk``, worst 5.0 ps at SS).
+Release 1.0 (run B11) had 313.0 ps mean and 51.5 ps of skew on ``clk`` at SS.
 
 Scan
 ----
@@ -145,11 +147,11 @@ with the run that made it.
 Signal routing stays on M2 to M7, and M8 and above are free over the block
 apart from those straps.
 
-The block draws 117.3 mW at SS on the workload (run B11, the signoff
-command's power check), 81.2 mW of it in the macros as sign-off counts their
+The block draws 115.2 mW at SS on the workload (release 1.1, run B21, the
+signoff command's power check; release 1.0: 117.3 mW), 81.2 mW of it in the macros as sign-off counts their
 configured power (5 mW per window macro, 3 mW per staging macro and 4 mW for
 the current-block macro in the limits); that share is an estimate.
-The drop at the feed points above was 1.65% of VDD and 2.06% of VSS in the
+The drop at the feed points above was 1.63% of VDD and 2.04% of VSS in the
 same run.
 Estimates
 ---------
@@ -188,9 +190,11 @@ revision are also kept in the repository under ``views/reva`` and
 ``signoff`` run, whose ``rebuilt`` check compares them with the kept copies,
 so a kept view that no longer matches its database fails sign-off.
 GDS, netlist and SPEF stay build products.
-Run B12 wrote both sets (``make signoff``); the fast model's clock-to-output
-of ``res_valid`` is 427 to 508 ps over the loads of the table's first
-row, against 688 to 865 ps in the slow model (revision A; B's differ by under 0.1 ps).
+Run B21, release 1.1's closing run, wrote both sets (``make signoff``), and
+they equal the kept ones; the fast model's clock-to-output of ``res_valid``
+is 436 to 525 ps over the loads of the table's first row, against 710 to
+888 ps in the slow model (revision A; B's differ by under 0.1 ps; release
+1.0: 427 to 508 and 688 to 865 ps).
 
 Revision B
 ----------

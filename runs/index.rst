@@ -269,3 +269,13 @@ Area is the standard-cell and macro area from the placer.
      - not routed
      - 30,247
      - `b19-respin-keepouts.rst`
+   * - B21
+     - 4fdd7e6
+     - closing run of release 1.1: make signoff JOBS=12 from a fresh clone with an empty build/ link, 4 h 59 min: MAKE SIGNOFF PASS; SIGNOFF PASS motion_estimator (30 passed) and motion_estimator_revb (30 passed), OWN CHECKS PASS, REVB OWN CHECKS PASS; A's databases byte for byte B18's, one whole-design route, 1,652 hold cells, 106,105 cells, leakage 1.161 mW
+     - +10.2
+     - 0.0
+     - +7.5 (FF)
+     - none
+     - 0 router markers; routing check and deck clean for both revisions
+     - 30,247
+     - `b21-closing-run.rst`

@@ -9,7 +9,7 @@ the neighbouring face into a padded band. The block is one flat level,
 ASAP7 at 1.0 GHz with OpenROAD-flow-scripts synthesis and our own OpenROAD
 stages.
 
-<img src="runs/layout.png" alt="Final layout of run B11 by unit" width="480">
+<img src="runs/layout.png" alt="Final layout of release 1.1, run B21, by unit" width="480">
 
 The window macros stand in four facing pairs along the north edge, the
 staging and current-block macros along the west edge, and the eight
@@ -17,145 +17,131 @@ candidate column stripes below the macro row. The picture colours the cells
 of each unit, draws the clock trunk and the tree's roots, and marks the pin
 groups on the edges.
 
-Release 1.0 (commit 8b6768b) is **signed off** for both revisions. Run
-B14 ran `make signoff JOBS=12` from a fresh clone of that commit, with an
-empty `build/` link and the locked limits beside the clone, on an idle
-machine: `MAKE SIGNOFF PASS` in 4 h 02 min (revision A's GDS after 2 h 12
-min, its verdict after 2 h 39 min, revision B's after 3 h 41 min), 43.2 GB
-peak in one process; `SIGNOFF PASS motion_estimator: 29 passed` with the
-lock check applied, `OWN CHECKS PASS`, `SIGNOFF PASS motion_estimator_revb:
-29 passed`, `REVB OWN CHECKS PASS` and the views of both. Every recorded
-figure equals run B11's, A's final database has B11's SHA-256
-(`8ffdd917...`), and the layout picture is byte for byte the one above.
-Runs B12 and B13 had judged the same databases in B11's clone
+Release 1.1 (commit 4fdd7e6) is **signed off** for both revisions. Run B21
+ran `make signoff JOBS=12` from a fresh clone of that commit, with an empty
+`build/` link and the locked limits beside the clone, on a machine where
+only short report scripts ran beside it: `MAKE SIGNOFF PASS` in 4 h 59 min
+(revision A's GDS after 2 h 28 min, its verdict after 3 h 19 min, revision
+B's after 4 h 47 min), 41.3 GB peak in one process (41.1 GB used on the
+machine at most); `SIGNOFF PASS motion_estimator: 30 passed` with the lock
+check applied, `OWN CHECKS PASS`, `SIGNOFF PASS motion_estimator_revb: 30
+passed`, `REVB OWN CHECKS PASS`, and the views of both equal to the
+committed ones (`rebuilt`); every database of A's chain has run B18's
+SHA-256 (final database `c84bc7a6...`). Release 1.1 keeps release 1.0's
+RTL, testbench, outline and targets, and recovers power and area of
+revision A: registers and scan chains are put on the clock tree's leaves
+before any hold repair, hold margins at global route are set by class of
+path, the whole design is routed once, and SLVT cells off the clock network
+take their LVT flavour where setup at SS allows. Against release 1.0,
+revision A has 1,652 hold repair cells in place of 7,972, 106,105 placed
+standard cells in place of 112,325, 1.161 mW of standard-cell leakage at SS
+(45.0% lower) and 115.2 mW in place of 117.3 (record
+[runs/b21-closing-run.rst](runs/b21-closing-run.rst), sign-off excerpts
+[runs/b21-signoff.log](runs/b21-signoff.log) and
+[runs/b21-signoff-revb.log](runs/b21-signoff-revb.log)).
+
+To rebuild release 1.1: clone commit 4fdd7e6 (or a later one; the
+commits after it add records only), make `build/` an empty folder (or a
+link to one), put the locked limits beside the clone, and run `make
+signoff JOBS=12`; it needs about 5 hours and 44 GB, and ends in
+`MAKE SIGNOFF PASS` with the figures in the tables below.
+
+Release 1.0 (commit 8b6768b) is signed off for both revisions too. Run
+B14 ran `make signoff JOBS=12` from a fresh clone of that commit in the
+same way: `MAKE SIGNOFF PASS` in 4 h 02 min, 43.2 GB peak in one process,
+`SIGNOFF PASS` for both revisions with 29 checks passed each, both own
+checks and the views; every recorded figure equalled run B11's, and A's
+final database had B11's SHA-256 (`8ffdd917...`). Runs B12 and B13 had
+judged the same databases in B11's clone
 ([runs/b12-revb-release.rst](runs/b12-revb-release.rst),
 [runs/b12-signoff.log](runs/b12-signoff.log),
 [runs/b12-signoff-revb.log](runs/b12-signoff-revb.log),
-[runs/b11-clean-checkout.rst](runs/b11-clean-checkout.rst)).
-
-To rebuild release 1.0: `git checkout 8b6768b`, make `build/` an empty
-folder (or a link to one), and run `make signoff JOBS=12`; it needs about 4
-hours and 44 GB, and ends in `MAKE SIGNOFF PASS` with the figures in the
-table below.
+[runs/b11-clean-checkout.rst](runs/b11-clean-checkout.rst)). To rebuild
+it: `git checkout 8b6768b`, an empty `build/`, and `make signoff
+JOBS=12` (about 4 hours and 44 GB).
 
 Revision B is the metal-only respin of A's final database: 11 spare cells
-and 23 nets rewired, every instance and every layer through M1 as in A (the
-XOR of the GDS layers through M1 is empty), routed in three checked rounds.
-Its frozen check lists the 11 nets that gain a new VIA12 on an output pin
-under `frozen.except`, with the XOR standing behind them.
-
-**Release 1.1 is not signed off yet.** It recovers power and area of
-revision A at the same outline, RTL, testbench and targets: registers and
-scan chains are put on the clock tree's leaves before any hold repair, hold
-margins at global route are set by class of path, the whole design is
-routed once, and SLVT cells off the clock network take their LVT flavour
-where setup at SS allows. Its trial run B16, from release 1.0's placement,
-needed no repair after routing
-([runs/b15-b16-recovery-trial.rst](runs/b15-b16-recovery-trial.rst)). Run
-B18 built revision A of commit 6fa2f00 from a clean clone with one route,
-and `signoff` passed 29 checks on it with only `rebuilt` open (its views
-are now committed, and `rebuilt` passes with them). Run B19 respun
-revision B on B18's revision A with the respin of commit 79c53df, and
-`signoff` passed it: `SIGNOFF PASS motion_estimator_revb: 30 passed`
-([runs/b19-respin-keepouts.rst](runs/b19-respin-keepouts.rst)). The
-closing run, both revisions from one `make signoff` in a fresh clone, has
-not been made yet (second table, open items).
+rewired, every instance and every layer through M1 as in A (the XOR of the
+GDS layers through M1 is empty). In release 1.1 its touched nets are routed
+with every other wire held, in rounds checked by the router's checker, and
+each marker between two objects becomes a keep-out for the new wires in the
+next round (run B21: 8 markers after round 0, none after round 1). Its
+frozen check lists the 11 nets that gain a new VIA12 on an output pin under
+`frozen.except`, with the XOR standing behind them.
 
 ## Targets and results
 
-Release 1.0, revision A, run B11: `make signoff` from a clean checkout (commit 4027318),
-revision A's flow to GDS on 8 threads, the whole `signoff` run with
-`--record` and `make own-checks` on its final database. Run B12's sign-off of
-the same database gave the same figures.
+Release 1.1, run B21: `make signoff JOBS=12` from a fresh clone of commit
+4fdd7e6 (release 1.1). Each revision's figures come from its own `signoff`
+run with `--record` (recorded in [runs/signoff.csv](runs/signoff.csv)) and
+its own checks, in that run. Release 1.0's figures are revision A's of run
+B11 (commit 4027318), which run B14 repeated from a fresh clone of 8b6768b;
+revision B's of release 1.0 follow the table.
 
-| Target | Requirement | Result | Run |
-|---|---|---|---|
-| Clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup +17.0 ps at SS, +154.7 at TT, +218.2 at FF; hold +2.1 ps at FF, +15.9 at TT, +21.7 at SS, in both modes; slew at most 301.4 ps against 320; clock slew 46.5 ps at TT (limit 60) | B11, signoff |
-| Throughput | at most 2,314 cycles per block | 2,128 on the workload (500-cycle AXI latency); 1,278 on an interior block row | B11, signoff bench |
-| Padding latency | at most 14 cycles | 10 to 13 cycles, whole word 27 to 46; a copy slowed by 3 cycles fails | B11, padding unit testbench, signoff faults |
-| Size | planned 100,000 cells (the first estimate of 50,000 was low) | 101,245 cells synthesized (95,796 without buffers and ties), 112,325 cells placed and routed (cell area 16,489 um2) | B11, signoff |
-| Outline | about 1.5:1, 47% starting utilization, die at most 60,000 um2 | die 299.5 x 200.3 um (59,999 um2), core 297.3 x 198.2 um, 47.2% at the start, 52.4% routed | B11, signoff |
-| Signal layers | M2 to M7 | M2 to M7, 798,551 um of wire and 1,111,285 vias; no router marker; routing check (0 violations, opens or shorts on 112,199 nets) and deck clean | B11, signoff |
-| SLVT share | at most 32% of cells | 17.8% (19,953 of 112,325 standard cells) | B11, scripts/slvt_share.py |
-| Insertion delay | at most 350 ps | 313.0 ps mean, 335.3 ps at the latest pin (a macro) at SS; 219.1 ps mean and 243.0 ps latest at FF; extracted wires; signoff's mean clock arrival 313.0 ps at SS, 219.1 ps at FF | B11, scripts/clock_report.tcl, signoff |
-| Skew | at most 80 ps | 51.5 ps at SS, 40.4 ps at FF (clk; pclk 8.0 and 6.4 ps); port registers within 15.9 ps of the mean (signoff) | B11, scripts/clock_report.tcl, signoff |
-| Static IR drop | within 3% per rail | 1.65% on VDD (10.4 mV), 2.06% on VSS (13.0 mV), fed at the 196 VDD and 168 VSS M8 landing points | B11, signoff |
-| Power | estimate | 117.3 mW at SS on the workload, 81.2 mW of it the macros' configured power | B11, signoff |
-| Spares | about 2% of instances, 20 um from every site | 1.88% (92 clusters, 2,116 cells of 112,336 instances; the 4,940 hold buffers of the global route's repair took it from 1.95%); farthest row site 17.5 um; all 4,048 tied inputs on routed nets on M2 or above | B11, scripts/spare_distance.py, scripts/spare_ties.py |
-| Function | bench, coverage, mutants | 11 bench runs pass on the RTL and on both netlists (22 gate-level items); lines 99.9%, branches 99.7%; mutants 30 of 30 and 18 of 20 | B11, signoff |
-
-Revision B, run B12 (commit 07fdb2b), against the same targets: setup +17.0
-ps at SS, +154.2 at TT, +216.9 at FF; hold +21.7, +15.9 and +2.1 ps; slew at
-most 301.4 ps; clock slew 46.5 ps; port registers within 15.9 ps of the mean;
-IR drop 1.64% on VDD and 2.06% on VSS; 117.2 mW; 2,139 cycles per block on
-the workload (A: 2,128; the cause of the 11 cycles was not traced), 1,278
-interior; 101,316 cells synthesized from the patched RTL;
-798,834 um of wire on 112,208 signal nets; no router marker, routing check
-and deck clean; cells added, removed, resized and moved 0, 11 spares
-rewired. The new paths, timed alone by `make respin-timing`: worst setup
-113.6 ps and hold 42.9 ps at SS in func, 510.2 and 16.7 ps at FF in func,
-797.0 and 42.9 ps at SS in shift, 895.7 and 16.7 ps at FF in shift.
-
-Release 1.1 of revision A: trial run B16 (from release 1.0's placement) and
-run B18 (commit 6fa2f00 in a clean clone, with the stages before global
-route from run B17 at c106019, whose inputs are the same; record
-[runs/b17-b18-release-build.rst](runs/b17-b18-release-build.rst)). B18 is
-not the release's closing run: revision B's respin failed on it, and its
-sign-off run of A was OPEN only on `rebuilt`, for want of committed views.
-
-| Figure | Release 1.0 (B11, B15) | Release 1.1 target | Trial B16 | B18 |
+| Target | Requirement | Release 1.1, A (B21) | Release 1.1, B (B21) | Release 1.0, A (B11) |
 |---|---|---|---|---|
-| Hold repair cells, all stages | 7,972 (tree 2,383, global route 5,455, extracted wires 134) | at most 2,500 | 1,432 (919, 513, 0) | 1,652 (919, 733, 0) |
-| Placed standard cells | 112,325 | at most 110,000 | 105,885 | 106,105 |
-| Whole-design detailed routes | 2 | 1 | 1 (the extracted wires left no miss) | 1 (decision: no repair) |
-| Spares | 1.88% (2,116 of 112,336 instances) | 2.0% give or take 0.2 | 2.00% (2,116 of 105,896), farthest site 17.5 um; ties not checked on B16 | 1.99% (2,116 of 106,116), farthest site 17.5 um, 4,048 of 4,048 ties on M2 or above |
-| Standard-cell leakage at SS (scripts/power_report.tcl) | 2.112 mW (B15's final database, the same as B11's) | at least 25% lower | 1.160 mW, 45.1% lower | 1.161 mW, 45.0% lower |
-| SLVT share | 17.8% | at most 32% | 1.3% (1,357 of 105,885) | 1.3% (1,367 of 106,105) |
-| Setup at SS, hold at FF | +17.0 ps, +2.1 ps (sign-off) | met | +10.6 ps, +0.9 ps (flow, inputs launched 20 ps early) | +10.2 ps, +7.5 ps (sign-off) |
-| Total power at SS (sign-off) | 117.3 mW | at most 117.3 mW | 115.19 mW (`signoff run --only power`) | 115.2 mW |
-| Insertion delay, skew at SS (scripts/clock_report.tcl) | 335.3 ps latest, 51.5 ps | at most 350, 80 | not run | 335.3 ps latest, 43.1 ps; port registers within 17.5 ps |
-| Revision B | signed off (B12) | signed off | not run | B18's respin failed (markers 8, 4, 5, 5 after rounds 0 to 3); B19 on B18's A at 79c53df: respin clear in round 1, 24 nets changed, SIGNOFF PASS (30 passed) |
+| Clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup +10.2 ps at SS, +162.7 at TT, +225.0 at FF; hold +7.5 ps at FF, +19.0 at TT, +32.9 at SS; shift mode setup +730.4 ps at SS; slew at most 293.9 ps against 320; clock slew 53.0 ps at TT (limit 60) | setup +10.2 ps at SS, +162.7 at TT, +224.9 at FF; hold +7.5 ps at FF, +19.0 at TT, +32.9 at SS; shift mode setup +730.1 ps at SS; slew at most 293.9 ps; clock slew 53.0 ps at TT | setup +17.0 ps at SS, +154.7 at TT, +218.2 at FF; hold +2.1 ps at FF, +15.9 at TT, +21.7 at SS; slew at most 301.4 ps against 320; clock slew 46.5 ps at TT (limit 60) |
+| Throughput | at most 2,314 cycles per block | 2,128 on the workload (500-cycle AXI latency); 1,278 on an interior block row | 2,139 on the workload (the specification's throughput section traces the 11 cycles to the random read latency); 1,278 interior | 2,128 on the workload (500-cycle AXI latency); 1,278 on an interior block row |
+| Padding latency | at most 14 cycles | 10 to 13 cycles, whole word 27 to 46 (padding unit testbench in the own checks); a copy slowed by 3 cycles fails (sign-off's faults check) | not run on B in B21; B's patches leave the padding unit as in A | 10 to 13 cycles, whole word 27 to 46; a copy slowed by 3 cycles fails |
+| Size | planned 100,000 cells (the first estimate of 50,000 was low) | 101,245 cells synthesized (95,796 without buffers and ties), 106,105 placed and routed (cell area 15,854 um2) | 101,316 cells synthesized from the patched RTL (95,866 without buffers and ties), the same 106,105 placed cells as A | 101,245 cells synthesized (95,796 without buffers and ties), 112,325 placed and routed (cell area 16,489 um2) |
+| Outline | about 1.5:1, 47% starting utilization, die at most 60,000 um2 | die 299.5 x 200.3 um (59,999 um2), core 297.3 x 198.2 um, 51.3% routed | the same outline | die 299.5 x 200.3 um (59,999 um2), core 297.3 x 198.2 um, 47.2% at the start, 52.4% routed |
+| Signal layers | M2 to M7 | M2 to M7, 791,195 um of wire and 1,081,638 vias; no router marker; routing check (0 violations, opens or shorts on 105,979 nets) and the deck clean (on the 126 of 630 windows that sign-off's deck draws) | M2 to M7, 791,470 um of wire and 1,081,956 vias; no router marker; routing check (0 violations, opens or shorts on 105,988 nets) and the deck clean (126 of 630 windows); frozen check 10 of 10 | M2 to M7, 798,551 um of wire and 1,111,285 vias; no router marker; routing check and deck clean |
+| SLVT share | at most 32% of cells | 1.3% (1,367 of 106,105 standard cells) | the same cells | 17.8% (19,953 of 112,325 standard cells) |
+| Insertion delay | at most 350 ps | 310.2 ps mean, 335.3 ps at the latest pin at SS; 216.9 ps mean, 243.3 ps latest at FF; sign-off's mean clock arrival 310.2 ps at SS, 216.9 ps at FF | the same tree | 313.0 ps mean, 335.3 ps at the latest pin (a macro) at SS; 219.1 ps mean and 243.0 ps latest at FF |
+| Skew | at most 80 ps | 43.1 ps at SS, 40.5 ps at FF (clk; pclk 8.5 and 8.1 ps); port registers within 17.5 ps of the mean (sign-off's port skew 17.5 ps at SS, limit 50) | the same tree; port registers within 17.5 ps of the mean (sign-off) | 51.5 ps at SS, 40.4 ps at FF (clk; pclk 8.0 and 6.4 ps); port registers within 15.9 ps of the mean |
+| Static IR drop | within 3% per rail | 1.63% on VDD (10.2 mV), 2.04% on VSS (12.9 mV), fed at the 196 VDD and 168 VSS M8 landing points | 1.62% on VDD (10.2 mV), 2.04% on VSS (12.9 mV) | 1.65% on VDD (10.4 mV), 2.06% on VSS (13.0 mV) |
+| Power | estimate | 115.2 mW at SS on the workload, 81.2 mW of it the macros' configured power; standard-cell leakage 1.161 mW (scripts/power_report.tcl) | 115.1 mW at SS on the workload, 81.2 mW of it the macros' configured power | 117.3 mW at SS on the workload, 81.2 mW of it the macros' configured power |
+| Spares | about 2% of instances, 20 um from every site | 1.99% (92 clusters, 2,116 cells of 106,116 instances); farthest row site 17.5 um; all 4,048 tied inputs on routed nets on M2 or above | 11 of A's spares rewired (at most 30), on the same 2,116 spare cells | 1.88% (2,116 cells of 112,336 instances); farthest row site 17.5 um; all 4,048 tied inputs on M2 or above |
+| Function | bench, coverage, mutants | 11 bench runs pass on the RTL and on both netlists (22 gate-level items); lines 99.9%, branches 99.7%; mutants 30 of 30 and 18 of 20 | 12 bench runs (A's 11 and pad_wait) pass on the RTL and both netlists (24 gate-level items); lines 99.9%, branches 99.7%; mutants 30 of 30 and 18 of 20 | 11 bench runs pass on the RTL and both netlists; lines 99.9%, branches 99.7%; mutants 30 of 30 and 18 of 20 |
 
-The runs are listed in [runs/index.rst](runs/index.rst), and the figures
-that run B12's two sign-off runs recorded are in [runs/signoff.csv](runs/signoff.csv).
+Revision B of release 1.0, run B12 (commit 07fdb2b), against the same
+targets: setup +17.0 ps at SS, +154.2 at TT, +216.9 at FF; hold +21.7, +15.9
+and +2.1 ps; slew at most 301.4 ps; clock slew 46.5 ps; port registers
+within 15.9 ps of the mean; IR drop 1.64% on VDD and 2.06% on VSS; 117.2 mW;
+2,139 cycles per block on the workload (A: 2,128; the specification's
+throughput section traces the 11 cycles to the random read latency), 1,278
+interior; 101,316 cells synthesized from the patched RTL; 798,834 um of wire
+on 112,208 signal nets; no router marker, routing check and deck clean;
+cells added, removed, resized and moved 0, 11 spares rewired.
+
+Revision B's new paths in run B21, timed alone by `make respin-timing`:
+worst setup 78.5 ps and hold 46.0 ps at SS in func, 494.3 and 18.9 ps at FF in func, 796.4 and 46.0 ps at SS in shift, 895.5 and 18.9 ps at FF in shift (release 1.0, run B12: 113.6 and 42.9 ps at SS in func, 510.2
+and 16.7 ps at FF in func, 797.0 and 42.9 ps at SS in shift, 895.7 and 16.7
+ps at FF in shift).
+
+Release 1.1's own targets, on revision A's final database of run B21,
+against release 1.0's revision A (runs B11 and B15, whose final databases
+are the same):
+
+| Figure | Release 1.0 (B11, B15) | Release 1.1 target | Release 1.1 (B21) |
+|---|---|---|---|
+| Hold repair cells, all stages | 7,972 (tree 2,383, global route 5,455, extracted wires 134) | at most 2,500 | 1,652 (tree 919, global route 733, extracted wires 0) |
+| Placed standard cells | 112,325 | at most 110,000 | 106,105 |
+| Whole-design detailed routes | 2 | 1 | 1 (`ECO DECISION: no repair`) |
+| Spares | 1.88% (2,116 of 112,336 instances) | 2.0% give or take 0.2, 20 um rule, ties on M2 or above | 1.99% (2,116 of 106,116 instances), farthest row site 17.5 um, 4,048 of 4,048 tied inputs on M2 or above |
+| Standard-cell leakage at SS (scripts/power_report.tcl) | 2.112 mW (B15) | at least 25% lower | 1.161 mW, 45.0% lower |
+| Total power at SS (sign-off) | 117.3 mW | at most 117.3 mW | 115.2 mW (revision B: 115.1 mW) |
+| Every target of the specification | met | met | met for both revisions (table above) |
+
+The runs are listed in [runs/index.rst](runs/index.rst). Run B16 (the trial
+from release 1.0's placement), B18 (revision A of commit 6fa2f00) and B19
+(revision B on B18's A) led to the release; their records are in `runs/`.
 Timing and power that involve the fakeram macros rest on their typical-only
 views and the configured macro power, so they are estimates.
 
 ## Open items
 
-- Release 1.1 has no closing run yet: `make signoff` from a fresh clone of
-  the release commit. Run B18 built revision A of commit 6fa2f00, and its
-  sign-off run of A passed 29 checks with `rebuilt` open (no views were
-  committed then); the views that B18 wrote are now under `views/reva`, and
-  `signoff run --only rebuilt` passed 5 of 5 with them. The closing run
-  must rebuild A's databases byte for byte for that check to pass again
-  (placement and tree stage were each seen to repeat; B15 repeated B11's
-  whole chain; run B20, a fresh clone of 15830ea, rebuilt the tree and
-  global-route databases byte for byte as B18's and was stopped during
-  the detailed route). Revision B is signed off on B18's A (run B19), not
-  yet in a closing run.
-- Revision B's respin on release 1.1's revision A failed in run B18: 8,
-  4, 5 and 5 markers between two objects after rounds 0 to 3, every marker
-  of round 0 a Corner Spacing pair on M3 or M4 between a rewired net and a
-  held neighbour of A. The cause: the scratch route's router applies no
-  corner spacing between a new wire and a held one, and each round routed
-  the marked nets of A again from A's database, so every round made new
-  wires beside further held neighbours and the count did not fall. Each
-  marker now becomes a keep-out for the new wires in the next round
-  (grown by the layer's corner spacing), and A's nets keep their wires:
-  on B18's revision A, round 0 gave the same 8 markers and round 1 none,
-  and 24 touched nets changed (run B19).
-- B18's worst hold endpoint at FF after the route is a macro pin at 7.5 ps
-  (inputs 20 ps early), and its worst setup at global route was an input
-  port's path at +6.7 ps, through the hold buffers that the port class's
-  margin added; the final setup is +10.2 ps, which the SLVT to LVT swap
-  keeps at 10 ps on every path it touches.
+- Release 1.1's setup margin at SS is +10.2 ps against release 1.0's
+  17.0: the SLVT to LVT swap spends setup slack down to its 10 ps margin on
+  every path it touches, and the worst hold endpoint at FF is a macro pin
+  at 7.5 ps (inputs 20 ps early). The macro arcs are typical-only
+  views (estimates), so the margin at a macro pin rests on them.
 - Revision B's frozen check excepts the 11 nets that gain a new VIA12
   (`frozen.except` in `signoff/motion_estimator_revb.toml`), since the check
   counts a VIA12's cut as a change of M1. A change of M1 on those 11 nets
   would pass that check; the XOR of every GDS layer through M1
   (`scripts/xor_base_layers.py`, in `make respin-check`) covers them and
-  passes in B12.
+  passes in run B21.
 - The respin's stand-in pins are sized by the project's own reading of the
   M2 rules (40 nm at least, 40 nm end to end, 20 nm at corners); the
   router's checker in the rounds does not judge the pins' own shapes, so a
@@ -169,14 +155,18 @@ views and the configured macro power, so they are estimates.
   the cube run. Mutant 103 (`u_apb_reset_return.first_stage` never reset)
   only delays the register file's return from an APB reset by one `pclk`
   cycle, which the interface allows, so the bench cannot tell it apart.
-- The rtl check proves every compare point but two sums of the padding unit
-  (`line_sum[10]` and `line_sum[22]`), which rest on 20,000 random cycles
-  (run B12, revision A; on revision B only `line_sum[10]` of 53,428 points).
+- The rtl check does not prove every compare point: in run B21, 1 of
+  53,252 on revision A (`u_padding.line_sum[10]`) and 2 of 53,257 on
+  revision B (`u_padding.line_sum[10]` and column 5's
+  `u_slice_sad.slice_sum[12]`) rest on 20,000 random cycles, with no
+  difference in 64 runs (release 1.0, run B12: `line_sum[10]` and
+  `line_sum[22]` on A, `line_sum[10]` on B).
 - The bench's workload figure moves by about 11 cycles per block with the
   random read latency (seeds 1 to 40: 2,128 to 2,139 on revision A), so it
   cannot tell the two revisions apart (specification, Throughput).
-- CI takes 27 to 55 minutes against an aim of 20 (1,646 s for `.ci/run`
-  on a clean clone of commit 28ec8c6 with an empty HOME, beside run B12's
+- CI takes 27 to 55 minutes against an aim of 20 (2,362 s for `.ci/run`
+  on a clean clone of commit 4fdd7e6, release 1.1, with an empty HOME,
+  alone on the machine; 1,646 s on commit 28ec8c6 beside run B12's
   respin; 1,596 s on commit cf167dc beside run B11's synthesis and placement; 3,295 s on commit
   e351d37 on an earlier machine), most of it the timing-driven global
   placement of 101,000 cells. No check was dropped to shorten it.
@@ -233,10 +223,10 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
 
 `build/` is a plain folder in a fresh clone; every result is rebuilt from the
 committed files. Revision A: `make gds` builds its final database and GDS in
-`build/backend` (about 3 h 40 min on 8 threads), and `signoff run
+`build/backend` (2 h 28 min on 8 threads in run B21), and `signoff run
 signoff/motion_estimator.toml` judges it. Revision B: `make revb-sources
 revb-synth respin` patches the sources under `build/revb/src`, synthesizes
-them and respins A's final database into `build/revb` (about 30 minutes;
+them and respins A's final database into `build/revb` (25 minutes in run B21;
 it needs A's database and never starts A's flow), and `signoff run
 signoff/motion_estimator_revb.toml` judges it. `make signoff` does all of
 it, with every own check and the views.
