@@ -84,7 +84,7 @@ revision B's of release 1.0 follow the table.
 | Throughput | at most 2,314 cycles per block | 2,128 on the workload (500-cycle AXI latency); 1,278 on an interior block row | 2,139 on the workload (the specification's throughput section traces the 11 cycles to the random read latency); 1,278 interior | 2,128 on the workload (500-cycle AXI latency); 1,278 on an interior block row |
 | Padding latency | at most 14 cycles | 10 to 13 cycles, whole word 27 to 46 (padding unit testbench in the own checks); a copy slowed by 3 cycles fails (sign-off's faults check) | not run on B in B21; B's patches leave the padding unit as in A | 10 to 13 cycles, whole word 27 to 46; a copy slowed by 3 cycles fails |
 | Size | planned 100,000 cells (the first estimate of 50,000 was low) | 101,245 cells synthesized (95,796 without buffers and ties), 106,105 placed and routed (cell area 15,854 um2) | 101,316 cells synthesized from the patched RTL (95,866 without buffers and ties), the same 106,105 placed cells as A | 101,245 cells synthesized (95,796 without buffers and ties), 112,325 placed and routed (cell area 16,489 um2) |
-| Outline | about 1.5:1, 47% starting utilization, die at most 60,000 um2 | die 299.5 x 200.3 um (59,999 um2), core 297.3 x 198.2 um, 51.3% routed | the same outline | die 299.5 x 200.3 um (59,999 um2), core 297.3 x 198.2 um, 47.2% at the start, 52.4% routed |
+| Outline | about 1.5:1, 47% starting utilization, die at most 60,000 um2 | die 299.5 x 200.3 um (59,999 um2), core 297.3 x 198.2 um, 47.2% at the start (floorplan log), 51.3% routed | the same outline | die 299.5 x 200.3 um (59,999 um2), core 297.3 x 198.2 um, 47.2% at the start, 52.4% routed |
 | Signal layers | M2 to M7 | M2 to M7, 791,195 um of wire and 1,081,638 vias; no router marker; routing check (0 violations, opens or shorts on 105,979 nets) and the deck clean (on the 126 of 630 windows that sign-off's deck draws) | M2 to M7, 791,470 um of wire and 1,081,956 vias; no router marker; routing check (0 violations, opens or shorts on 105,988 nets) and the deck clean (126 of 630 windows); frozen check 10 of 10 | M2 to M7, 798,551 um of wire and 1,111,285 vias; no router marker; routing check and deck clean |
 | SLVT share | at most 32% of cells | 1.3% (1,367 of 106,105 standard cells) | the same cells | 17.8% (19,953 of 112,325 standard cells) |
 | Insertion delay | at most 350 ps | 310.2 ps mean, 335.3 ps at the latest pin at SS; 216.9 ps mean, 243.3 ps latest at FF; sign-off's mean clock arrival 310.2 ps at SS, 216.9 ps at FF | the same tree | 313.0 ps mean, 335.3 ps at the latest pin (a macro) at SS; 219.1 ps mean and 243.0 ps latest at FF |
@@ -164,9 +164,9 @@ views and the configured macro power, so they are estimates.
 - The bench's workload figure moves by about 11 cycles per block with the
   random read latency (seeds 1 to 40: 2,128 to 2,139 on revision A), so it
   cannot tell the two revisions apart (specification, Throughput).
-- CI takes 27 to 55 minutes against an aim of 20 (2,362 s for `.ci/run`
-  on a clean clone of commit 4fdd7e6, release 1.1, with an empty HOME,
-  alone on the machine; 1,646 s on commit 28ec8c6 beside run B12's
+- CI takes 27 to 55 minutes against an aim of 20 (1,826 s for `.ci/run`
+  on a clean clone of commit 6c90b14, the record of run B21, with an empty
+  HOME, alone on the machine; 2,362 s on commit 4fdd7e6, release 1.1; 1,646 s on commit 28ec8c6 beside run B12's
   respin; 1,596 s on commit cf167dc beside run B11's synthesis and placement; 3,295 s on commit
   e351d37 on an earlier machine), most of it the timing-driven global
   placement of 101,000 cells. No check was dropped to shorten it.
