@@ -79,7 +79,10 @@ module me_core_crossing
     end
   end
 
-  assign commit_event = commit_sync ^ commit_acknowledge;
+  // The link reset asserts asynchronously, so the two flops of a handshake
+  // can leave it one edge apart. An event that loads state outside the link
+  // reset is qualified by it, so that such a difference loads nothing.
+  assign commit_event = link_rst_n & (commit_sync ^ commit_acknowledge);
 
   // Pending slot
   // The committed copy is held data from pclk, so it is sampled only on the
@@ -117,7 +120,7 @@ module me_core_crossing
     end
   end
 
-  assign snapshot_event = snapshot_sync ^ snapshot_response;
+  assign snapshot_event = link_rst_n & (snapshot_sync ^ snapshot_response);
 
   // Status hold
   // Held data for pclk, stable from the response toggle until the next request

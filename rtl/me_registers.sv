@@ -274,10 +274,12 @@ module me_registers
   // Commit decision
   // While the core is in reset STATUS reads 0, so a commit is always taken
   // then and the newest one is sent once the core is out of reset.
+  // PENDING takes over from COMMIT_BUSY in the cycle of the acknowledgement,
+  // before pending_local is set, so that no cycle shows neither.
   assign commit_in_flight = commit_request ^ acknowledge_sync;
   assign commit_busy = core_rst_n & (send_waiting | commit_in_flight);
-  assign pending = core_rst_n & (snapshot_pending | pending_local);
-  assign commit_write = write_access & (write_word == CONTROL_WORD) & write_data[0];
+  assign pending = core_rst_n & (snapshot_pending | pending_local | acknowledge_event);
+  assign commit_write = write_access & (write_word == CONTROL_WORD) & write_strobe[0] & write_data[0];
   assign commit_refused = commit_write & (commit_busy | pending);
   assign commit_accept = commit_write & ~commit_refused;
   assign commit_launch = send_waiting & link_rst_n & ~commit_in_flight;
@@ -329,7 +331,10 @@ module me_registers
     .sync_out(acknowledge_sync)
   );
 
-  assign acknowledge_event = acknowledge_sync ^ acknowledge_seen;
+  // The link reset asserts asynchronously, so the two flops of a handshake
+  // can leave it one edge apart; the event is qualified by the reset, so that
+  // such a difference loads nothing.
+  assign acknowledge_event = link_rst_n & (acknowledge_sync ^ acknowledge_seen);
 
   // Local PENDING
   // The acknowledgement can overtake a snapshot taken before the core held
@@ -351,7 +356,8 @@ module me_registers
   end
 
   // Sticky COMMIT_LOST
-  assign status_write = write_access & (write_word == STATUS_WORD);
+  // STATUS bits 8 to 10 are in byte 1, so a clear needs its strobe
+  assign status_write = write_access & (write_word == STATUS_WORD) & write_strobe[1];
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
@@ -421,7 +427,7 @@ module me_registers
     .sync_out(response_sync)
   );
 
-  assign snapshot_capture = response_sync ^ response_seen;
+  assign snapshot_capture = link_rst_n & (response_sync ^ response_seen);
 
   // Snapshot
   // The status fields are held data from the core, stable from its response

@@ -120,7 +120,7 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each raw reset clears only the two-flop reset synchronizer (me_sync_reset) of its own domain, which releases it on that domain's clock"
+reason = "each raw reset clears only two-flop reset synchronizers (me_sync_reset) of its own domain, which release on that domain's clock: rst_n clears two (u_core_reset and u_core_reset_ports), presetn one (u_apb_reset)"
 
 [[crossing]]
 scheme = "reset"
