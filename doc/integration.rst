@@ -52,6 +52,7 @@ balance, and its skew at most 80 ps.
 ``pclk`` is asynchronous to ``clk``.
 Both resets are asynchronous active-low inputs with their own
 synchronizers inside the block.
+Each must stay low for at least 1 ns.
 ``rst_n`` is shared with the engine's NoC port, so the interconnect drops
 the block's outstanding reads when it asserts.
 

@@ -376,10 +376,14 @@ The order of requests is free.
 Registers
 ---------
 
-APB4 transfers complete without wait states while ``presetn`` is released.
+APB4 transfers complete without wait states once the register file is out
+of reset.
+A transfer started before then completes on the fourth rising edge of
+``pclk`` after ``presetn`` is released.
 ``apb_pslverr`` is high for an address not in the table, and such a write
 changes nothing.
-Write strobes select bytes of RW registers.
+Write strobes select the bytes that a write updates, so a ``COMMIT`` needs
+byte 0 strobed and a write of 1 to ``STATUS`` bits 8 to 10 needs byte 1.
 Writes to read-only fields are ignored.
 
 .. list-table::
@@ -456,7 +460,7 @@ Writes to read-only fields are ignored.
      - Description
    * - 0
      - ``BUSY``
-     - a face is in progress
+     - the search of a face is in progress; it falls when the search of the face's last block has ended, while its last results can still wait in the result queue
    * - 1
      - ``PENDING``
      - a committed configuration has not yet been taken by a face
@@ -491,13 +495,20 @@ Shadow registers can be rewritten at any time, since the committed copy
 is what crosses.
 A ``COMMIT`` written while ``COMMIT_BUSY`` or ``PENDING`` is 1 is ignored
 and sets ``COMMIT_LOST``.
+``PENDING`` here is the register file's bit, the one that ``STATUS`` reads,
+so after a face has taken the pending configuration a ``COMMIT`` is still
+lost until a snapshot taken after the face start has arrived.
 
 Status
 ~~~~~~
 
-``STATUS``, ``DROPPED`` and ``FACES`` read a snapshot that the core sends
-about every 16 ``pclk`` periods, so a read can lag the core by up to about
-0.4 us.
+``DROPPED``, ``FACES`` and the ``STATUS`` fields ``BUSY``, ``AXI_ERROR`` and
+``PAD_WAIT`` read a snapshot that the core sends about every 16 ``pclk``
+periods, so a read can lag the core by up to about 0.4 us.
+``COMMIT_BUSY`` and ``COMMIT_LOST`` belong to the register file and read
+live.
+``PENDING`` reads the snapshot's bit, and also 1 from the core's
+acknowledgement of a commit until a snapshot requested after it has arrived.
 A write of 1 to ``AXI_ERROR`` or ``PAD_WAIT`` clears it in the core, and a
 write of 1 to ``COMMIT_LOST`` clears it in the register file.
 When the core sets a sticky bit in the same cycle that the clear arrives,
@@ -577,11 +588,15 @@ A reset of one domain alone leaves the other running.
   configurations and its face in progress, and its sticky bits
   (``AXI_ERROR``, and ``PAD_WAIT`` in revision B).
   ``COMMIT_LOST`` is kept in the register file, so it is cleared.
+  Until the first snapshot after the reset has arrived (about 0.2 us),
+  ``PENDING`` reads 0, so a ``COMMIT`` written then is taken and replaces a
+  configuration that the core kept as pending.
 * Each domain's synchronized reset is passed, asserted at once and released
   through a synchronizer, into the other domain, where it clears that side of
   every handshake.
-  A reset pulse of any length, with or without the other clock running,
+  A reset pulse of at least 1 ns, with or without the other clock running,
   is therefore seen on both sides.
+  Shorter pulses are not allowed.
 
 While the core is in reset, APB accesses complete normally.
 ``STATUS``, ``DROPPED`` and ``FACES`` then read 0, and a ``COMMIT`` is
@@ -613,6 +628,8 @@ Where requests meet
      - treated as an ordinary beat
    * - commit while one is busy or pending
      - ignored, ``COMMIT_LOST`` set
+   * - commit while a face takes the pending configuration
+     - ignored and ``COMMIT_LOST`` set, unless a snapshot taken after the face start has already arrived
    * - result queue full
      - the search holds before writing the result; nothing is lost
 
