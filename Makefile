@@ -17,7 +17,7 @@ VERILATOR := verilator --binary --timing -Wno-fatal -O2 --x-assign unique --x-in
   signoff revb-own-checks own-checks slvt-check slvt-check-bad power-sources power-activity power-report power-report-bad views
 
 # CI: function checks, padding latency, flow through placement and its checks
-test: bench padding-test x-check ci spare-check
+test: bench padding-test x-check core-crossing-test core-crossing-test-bad ci spare-check
 
 # Sign-off function group while working
 bench:
@@ -51,6 +51,32 @@ x-check:
 	  tb/x_check_tb.sv > $(X_CHECK_OUT)/build.log 2>&1
 	vvp -n $(X_CHECK_OUT)/sim | tee $(X_CHECK_OUT)/run.log
 	grep -qx 'X CHECK PASS' $(X_CHECK_OUT)/run.log
+
+# Core crossing: a link reset that reaches the two flops of the commit
+# handshake on either side of a clk edge makes no set pending
+CROSSING_RTL ?= rtl
+CROSSING_OUT ?= build/core_crossing
+.PHONY: core-crossing-test core-crossing-test-bad
+core-crossing-test:
+	mkdir -p $(CROSSING_OUT)
+	$(VERILATOR) --build-jobs 3 --Mdir $(CROSSING_OUT)/obj --top-module me_core_crossing_tb -o crossing_tb \
+	  $(addprefix $(CROSSING_RTL)/,me_pkg.sv me_sync_bit.sv me_core_crossing.sv) tb/me_core_crossing_tb.sv \
+	  > $(CROSSING_OUT)/build.log 2>&1
+	$(CROSSING_OUT)/obj/crossing_tb | tee $(CROSSING_OUT)/run.log
+	grep -qx 'CORE CROSSING PASS' $(CROSSING_OUT)/run.log
+	! grep -q 'CORE CROSSING FAIL' $(CROSSING_OUT)/run.log
+
+# The same bench on a copy whose commit event ignores the link reset must fail
+CROSSING_BAD_OUT ?= build/core_crossing_bad
+core-crossing-test-bad:
+	rm -rf $(CROSSING_BAD_OUT)
+	mkdir -p $(CROSSING_BAD_OUT)
+	cp -r $(CROSSING_RTL) $(CROSSING_BAD_OUT)/rtl
+	patch -p1 --no-backup-if-mismatch -d $(CROSSING_BAD_OUT) < tests/cases/core_crossing_unqualified.patch
+	! $(MAKE) --no-print-directory core-crossing-test CROSSING_RTL=$(CROSSING_BAD_OUT)/rtl \
+	  CROSSING_OUT=$(CROSSING_BAD_OUT)/run
+	grep -q '^CORE CROSSING FAIL' $(CROSSING_BAD_OUT)/run/run.log
+	@echo "the core crossing bench fails on the unqualified commit event, as it must"
 
 # Spare clusters within 20 um of every row site, on the placed database
 spare-check: build/flow/4_place.odb

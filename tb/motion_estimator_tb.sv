@@ -625,16 +625,20 @@ module motion_estimator_tb;
 
   // The bench only writes a commit that it knows to be lost while a
   // configuration is pending or a commit is under way
-  task automatic commit(bit expect_lost = 1'b0);
-    apb_write(REG_CONTROL, 32'h1);
+  task automatic commit(bit expect_lost = 1'b0, bit [3:0] strobe = 4'hF);
+    apb_write(REG_CONTROL, 32'h1, strobe);
     if (!expect_lost) begin
-      apb_committed = 1'b1;
-      if (rst_n) begin
-        core_configured = 1'b1;
-        configuration_unused = 1'b1;
-      end
+      note_commit();
     end
   endtask
+
+  function automatic void note_commit();
+    apb_committed = 1'b1;
+    if (rst_n) begin
+      core_configured = 1'b1;
+      configuration_unused = 1'b1;
+    end
+  endfunction
 
   // Waits for a snapshot first, so that a face that has just taken the last
   // configuration no longer shows it as pending
@@ -653,6 +657,62 @@ module motion_estimator_tb;
       if (rst_n && apb_committed) begin
         core_configured = 1'b1;
         configuration_unused = 1'b1;
+      end
+    end
+  end
+
+  // Transfers queued back to back
+  // A request with at_once starts its setup phase in the cycle after the
+  // transfer before it, so a chain of them leaves no idle cycle.
+  function automatic apb_request_t transfer(bit write, bit [11:0] address, bit [31:0] data, bit at_once);
+    return '{write: write, address: address, data: data, strobe: write ? 4'hF : 4'h0, expect_error: 1'b0,
+        allowed_waits: 0, at_once: at_once, check: 1'b0, mask: 0, name: ""};
+  endfunction
+
+  task automatic apb_chain(apb_request_t requests[$]);
+    foreach (requests[index]) begin
+      apb_requests.push_back(requests[index]);
+    end
+    apb_issued += requests.size();
+    wait (apb_done == apb_issued);
+  endtask
+
+  // Commit watch
+  // While armed, every STATUS read must show COMMIT_BUSY or PENDING: a commit
+  // is on its way or its set waits for a face. After a core reset STATUS reads
+  // 0 at first, so there the watch arms at the first read that shows either.
+  localparam bit [31:0] STATUS_COMMIT_BUSY = 32'h004;
+  localparam int WATCH_OFF = 0;
+  localparam int WATCH_FROM_FIRST = 1;
+  localparam int WATCH_ON = 2;
+  int commit_watch = WATCH_OFF;
+
+  always @(posedge pclk) begin
+    if (commit_watch != WATCH_OFF && apb_psel && apb_penable && apb_pready && !apb_pwrite
+        && apb_paddr[11:2] == REG_STATUS[11:2]) begin
+      if ((apb_prdata & (STATUS_PENDING | STATUS_COMMIT_BUSY)) != 0) begin
+        commit_watch = WATCH_ON;
+      end else if (commit_watch == WATCH_ON) begin
+        fail($sformatf("STATUS reads 0x%03h between a commit and the face that takes its set", apb_prdata));
+      end
+    end
+  end
+
+  // Read rows
+  // While armed, every read must lie in the rows of one face between
+  // read_y_first and read_y_last, those around the slice of the set expected.
+  bit read_rows_watched = 1'b0;
+  int read_y_first;
+  int read_y_last;
+
+  always @(posedge clk) begin
+    if (read_rows_watched && rst_n && axi_arvalid && axi_arready) begin
+      int face;
+      int x;
+      int y;
+      if (!memory.locate(axi_araddr, face, x, y) || y < read_y_first || y > read_y_last) begin
+        fail($sformatf("read at address %0d (row %0d) outside rows %0d to %0d of the set that the face should take",
+            axi_araddr, y, read_y_first, read_y_last));
       end
     end
   end
@@ -953,6 +1013,8 @@ module motion_estimator_tb;
     int first;
     int lost;
     int second;
+    int errors;
+    int strobed;
     bit [11:0] unmapped[10];
     setup_memory(1920);
     run_limit_cycles = 200000;
@@ -1079,6 +1141,185 @@ module motion_estimator_tb;
     expect_status(0, '1, "after both faces");
     expect_register(REG_FACES, 2, "FACES after two faces");
     expect_register(REG_DROPPED, 3, "DROPPED after two faces");
+
+    // Strobes on CONTROL and STATUS
+    run_limit_cycles = cycle + 200000;
+    errors = add_configuration(cube::cube_config(CUBE_FRONT, 1920, 5, 5, 0, 1));
+    strobed = add_configuration(cube::cube_config(CUBE_BACK, 1920, 50, 50, 30, 30));
+    memory.add_error_region(CUBE_FRONT, 24, 47, 84, 86);
+    queue_face(errors, 2, STYLE_MIXED, 502);
+    commit_configuration(errors);
+    wait_until_drained("face with error responses");
+    if (error_beats == 0) begin
+      fail("no read touched the error region");
+    end
+    settle_snapshot();
+    expect_status(STATUS_AXI_ERROR, '1, "after error responses");
+
+    // A STATUS clear needs byte 1 strobed
+    apb_write(REG_STATUS, STATUS_AXI_ERROR, 4'b0001);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF, 4'b1101);
+    settle_snapshot();
+    expect_status(STATUS_AXI_ERROR, '1, "after AXI_ERROR clears without byte 1 strobed");
+    apb_write(REG_STATUS, STATUS_AXI_ERROR, 4'b0010);
+    settle_snapshot();
+    expect_status(0, '1, "after an AXI_ERROR clear with byte 1 alone strobed");
+
+    // A COMMIT needs byte 0 strobed, and without it is not lost either
+    write_shadow(configurations[strobed]);
+    apb_write(REG_CONTROL, 32'h1, 4'b1110);
+    apb_write(REG_CONTROL, 32'hFFFF_FFFF, 4'b1110);
+    settle_snapshot();
+    expect_status(0, '1, "after COMMIT writes without byte 0 strobed");
+    commit(1'b0, 4'b0001);
+    settle_snapshot();
+    expect_status(STATUS_PENDING, '1, "after a COMMIT with byte 0 alone strobed");
+    apb_write(REG_CONTROL, 32'h1, 4'b1110);
+    expect_status(STATUS_PENDING, '1, "after a COMMIT without byte 0 strobed while one is pending");
+
+    // A COMMIT_LOST clear needs byte 1 strobed
+    commit(1'b1);
+    expect_status(STATUS_PENDING | STATUS_COMMIT_LOST, '1, "after a lost COMMIT with all bytes strobed");
+    apb_write(REG_STATUS, STATUS_COMMIT_LOST, 4'b0001);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF, 4'b1101);
+    expect_status(STATUS_PENDING | STATUS_COMMIT_LOST, '1, "after COMMIT_LOST clears without byte 1 strobed");
+    apb_write(REG_STATUS, STATUS_COMMIT_LOST, 4'b0010);
+    expect_status(STATUS_PENDING, '1, "after a COMMIT_LOST clear with byte 1 alone strobed");
+    queue_face(strobed, 3, STYLE_MIXED, 503);
+    wait_until_drained("face of the set committed with byte 0 alone strobed");
+    settle_snapshot();
+    expect_status(0, '1, "after the face of the strobed COMMIT");
+    expect_register(REG_FACES, 4, "FACES after the strobe writes");
+
+    commit_race();
+  endtask
+
+  // Lost COMMITs
+  // A COMMIT is lost while one is on its way or its set is pending, at every
+  // pclk cycle after an accepted COMMIT and after a pulse on rst_n alone, and
+  // the next face then takes the set committed before it. Both sets are a
+  // single block far from the face edges, and differ only in their row.
+  task automatic commit_race();
+    int first_set;
+    bit [31:0] first_rows;
+    bit [31:0] later_rows;
+    int faces;
+    string missed;
+    first_set = add_configuration(cube::cube_config(CUBE_BACK, 1920, 30, 30, 60, 60));
+    first_rows = range_word(30, 30);
+    later_rows = range_word(90, 90);
+    read_y_first = 16 * 30 - 32;
+    read_y_last = 16 * 30 + 47;
+    write_shadow(configurations[first_set]);
+    faces = 4;
+    run_limit_cycles = cycle + 800000;
+
+    // A second COMMIT whose access phase ends distance pclk cycles after the
+    // first one's, behind a write of the later set's rows where there is room
+    for (int distance = 2; distance <= 31; distance++) begin
+      apb_request_t requests[$];
+      int gap;
+      int slot;
+      int errors_before;
+      errors_before = error_count;
+      gap = distance % 2;
+      slot = (distance - gap) / 2;
+      apb_write(REG_ROWS, first_rows);
+      requests.push_back(transfer(1'b1, REG_CONTROL, 32'h1, 1'b0));
+      for (int index = 1; index <= slot + 8; index++) begin
+        if (index == slot) begin
+          requests.push_back(transfer(1'b1, REG_CONTROL, 32'h1, index > 1 || gap == 0));
+        end else if (index == 1 && slot > 1) begin
+          requests.push_back(transfer(1'b1, REG_ROWS, later_rows, gap == 0));
+        end else begin
+          requests.push_back(transfer(1'b0, REG_STATUS, 0, index > 1 || gap == 0));
+        end
+      end
+      note_commit();
+      commit_watch = WATCH_ON;
+      apb_chain(requests);
+      commit_watch = WATCH_OFF;
+      settle_snapshot();
+      expect_status(STATUS_PENDING | STATUS_COMMIT_LOST, '1,
+          $sformatf("after a second COMMIT that ends %0d pclk cycles after the first", distance));
+      face_of_first_set(first_set, faces % 256, 1200 + distance);
+      faces++;
+      if (error_count != errors_before) begin
+        missed = {missed, $sformatf(" %0d", distance)};
+      end
+    end
+    $display("commit race after a COMMIT: missed at distances%s", missed == "" ? " none" : missed);
+    missed = "";
+
+    // A COMMIT whose access phase ends at the edge_index-th pclk edge after
+    // the end of a pulse on rst_n alone, which sends the committed set again.
+    // The release moves over the pclk period in 1 ns steps, so that the
+    // COMMITs end every 1 ns from 31 to 100 ns after it.
+    for (int phase = 0; phase < 10; phase++) begin
+      for (int edge_index = 4; edge_index <= 10; edge_index++) begin
+        apb_request_t requests[$];
+        realtime width;
+        realtime release_delay;
+        int start;
+        int slot;
+        int errors_before;
+        errors_before = error_count;
+        width = 1.0 + (phase + edge_index) % 5;
+        release_delay = 10.3 + phase;
+        start = edge_index % 2;
+        slot = (edge_index - start - 2) / 2;
+        for (int index = 0; index <= slot + 10; index++) begin
+          requests.push_back(transfer(index == slot, index == slot ? REG_CONTROL : REG_STATUS, 32'h1, index > 0));
+        end
+        @(posedge pclk);
+        fork
+          begin
+            #(release_delay - width);
+            enter_core_reset();
+            #(width);
+            rst_n = 1'b1;
+          end
+        join_none
+        if (start == 1) begin
+          @(posedge pclk);
+        end
+        commit_watch = WATCH_FROM_FIRST;
+        apb_chain(requests);
+        if (commit_watch != WATCH_ON) begin
+          fail("no STATUS read after the core reset showed the committed set on its way or pending");
+        end
+        commit_watch = WATCH_OFF;
+        settle_snapshot();
+        expect_status(STATUS_PENDING | STATUS_COMMIT_LOST, '1,
+            $sformatf("after a COMMIT at pclk edge %0d after a core reset released %0.1f ns after a pclk edge",
+            edge_index, release_delay - 10.0));
+        face_of_first_set(first_set, 0, 1300 + 10 * phase + edge_index);
+
+        // After a miss the first set is committed again, so that the next
+        // pulse sends it and each case stands on its own
+        if (error_count != errors_before) begin
+          missed = {missed, $sformatf(" %0d/%0.1f", edge_index, release_delay - 10.0)};
+          apb_write(REG_ROWS, first_rows);
+          commit();
+          queue_face(first_set, 1, STYLE_MIXED, 1400 + 10 * phase + edge_index);
+          wait_until_drained("face of the first set committed again");
+          settle_snapshot();
+          apb_write(REG_ROWS, later_rows);
+        end
+      end
+    end
+    $display("commit race after a core reset: missed at edge/release%s", missed == "" ? " none" : missed);
+  endtask
+
+  // The COMMIT_LOST clear, then a face that must take the first set
+  task automatic face_of_first_set(int set, int face_number, int seed);
+    apb_write(REG_STATUS, STATUS_COMMIT_LOST);
+    read_rows_watched = 1'b1;
+    queue_face(set, face_number, STYLE_MIXED, seed);
+    wait_until_drained("face after a lost COMMIT");
+    read_rows_watched = 1'b0;
+    settle_snapshot();
+    expect_status(0, '1, "after the face that took the first set");
   endtask
 
   task automatic test_core_reset();
