@@ -497,7 +497,13 @@ Clocks, resets and modes
    * - ``shift``
      - 10 ns
      - 10 ns
-     - ``scan_en`` = 1
+     - every scan flop's ``SE`` = 1
+
+In shift mode the constant is put on the flops' ``SE`` pins rather than on
+``scan_en``, because a constant 1 at a clock gate's ``SE`` disables the
+library's rising ``CLK`` to ``GCLK`` arc and would leave the gated flops
+untimed. The clock gates see ``scan_en`` with the scan ports' budget of
+half a period.
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes, with
 5% derates, at the slow corner (SS, 0.63 V, 100 C) for setup and at SS and

@@ -1,7 +1,7 @@
 # CI gate on the placed database. It fails on an SDC name that matches nothing,
-# an unconstrained endpoint, an illegal macro or an unconnected supply pin.
-# CHECK_SDC picks the SDC (default constraints/flow.sdc). The mode SDCs leave the
-# scan ports unbudgeted on purpose, so with them only the names are checked.
+# an unconstrained endpoint or path, an input without a delay, an illegal macro
+# or an unconnected supply pin. CHECK_SDC picks the SDC (default
+# constraints/flow.sdc); the database checks run with the default only.
 
 source flow/settings.tcl
 set stage_input [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "4_place.odb"}]
@@ -15,27 +15,30 @@ foreach line [split $sdc_messages "\n"] {
   if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $line]} { lappend failures "$sdc_file: $line" }
 }
 
+# Constrained endpoints
+utl::teeStringBegin
+check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -no_output_delay
+set found [string trim [utl::teeStringEnd]]
+if {$found ne ""} { lappend failures "check_setup: [lindex [split $found \n] 0]" }
+
+# Only the asynchronous resets may lack an input delay, and scan_en where a
+# mode SDC holds it by case analysis.
+set undelayed_ports {rst_n presetn}
+if {$sdc_file ne "constraints/flow.sdc"} { lappend undelayed_ports scan_en }
+utl::teeStringBegin
+check_setup -verbose -no_input_delay
+set found [utl::teeStringEnd]
+foreach line [lrange [split [string trim $found] "\n"] 1 end] {
+  set port [string trim $line]
+  if {$port ni $undelayed_ports} { lappend failures "no input delay on $port" }
+}
+
+utl::teeStringBegin
+report_checks -unconstrained -path_delay max -format end -group_path_count 1
+set found [utl::teeStringEnd]
+if {[regexp {unconstrained} $found]} { lappend failures "report_checks finds an unconstrained path" }
+
 if {$sdc_file eq "constraints/flow.sdc"} {
-
-  # Constrained endpoints
-  utl::teeStringBegin
-  check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -no_output_delay
-  set found [string trim [utl::teeStringEnd]]
-  if {$found ne ""} { lappend failures "check_setup: [lindex [split $found \n] 0]" }
-
-  # Only the asynchronous resets may lack an input delay.
-  utl::teeStringBegin
-  check_setup -verbose -no_input_delay
-  set found [utl::teeStringEnd]
-  foreach line [lrange [split [string trim $found] "\n"] 1 end] {
-    set port [string trim $line]
-    if {$port ni {rst_n presetn}} { lappend failures "no input delay on $port" }
-  }
-
-  utl::teeStringBegin
-  report_checks -unconstrained -path_delay max -format end -group_path_count 1
-  set found [utl::teeStringEnd]
-  if {[regexp {unconstrained} $found]} { lappend failures "report_checks finds an unconstrained path" }
 
   # Macros
   set core [$block getCoreArea]

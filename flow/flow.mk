@@ -81,12 +81,14 @@ $(BUILD)/4_place.odb: $(STAMPS)/place.sha
 	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(LOGS)/4_place_congestion.log
 
 # CI
-# The place-and-route SDC gets every check; the mode SDCs only the name check,
-# since they leave the scan ports unbudgeted on purpose.
+# Every SDC gets the timing checks, the place-and-route one the database checks
+# as well. A functional SDC without the scan budgets must fail the gate.
 ci-place: $(BUILD)/4_place.odb
 	$(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_flow.log
 	CHECK_SDC=constraints/func.sdc $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_func.log
 	CHECK_SDC=constraints/shift.sdc $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_shift.log
+	! CHECK_SDC=tests/cases/func_unbudgeted_scan.sdc $(OPENROAD) flow/ci_checks.tcl > $(LOGS)/ci_bad.log 2>&1
+	grep -q '^CI FAIL: check_setup' $(LOGS)/ci_bad.log
 	CHECK_ODB=$(BUILD)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 early: $(BUILD)/4_place.odb
