@@ -191,7 +191,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: function sign-off group, padding unit test, four-state reset check, flow through placement with its checks, early sign-off, spare distance check |
+| `make test` | what CI runs: function sign-off group, padding unit test, four-state reset check, core crossing unit test and its bad input, flow through placement with its checks (and the gate's bad SDC), early sign-off, spare distance check |
+| `make core-crossing-test`, `make core-crossing-test-bad` | the core crossing with the link reset reaching the commit handshake's two flops on either side of a `clk` edge; the same bench on a copy with the unqualified commit event must fail |
 | `make bench` | lock, design, bench, mutants and coverage through `signoff` |
 | `make padding-test` | padding unit latency testbench |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow` |
@@ -240,6 +241,9 @@ commit. Changes since the freeze:
 | Change | Reason |
 |---|---|
 | A sticky clear written while the register file's link is still leaving an APB reset waits and is sent once the link is up (`me_registers`, two flops) | bench run `apb_clear` failed: the first `AXI_ERROR` clear after `presetn` alone was lost |
+| `PENDING` also holds in the cycle of the commit acknowledgement, before the local bit is set (`me_registers`) | bench run `registers` failed: a second `COMMIT` whose access phase ended 40 ns after the first was taken without `COMMIT_LOST`, and the next face took its set in place of the first |
+| Handshake events that load state outside the link reset are qualified by it: commit and snapshot in `me_core_crossing`, acknowledgement and snapshot response in `me_registers` | `make core-crossing-test` failed: a link reset reaching the commit handshake's two flops on either side of a `clk` edge set `PENDING` with an already used set after `presetn` alone |
+| A `COMMIT` needs byte 0 strobed and a `STATUS` clear byte 1 (`me_registers`) | bench run `registers` failed: a `CONTROL` write with byte 0 unstrobed committed, and a `STATUS` write with byte 1 unstrobed cleared `AXI_ERROR` (APB4 `PSTRB`) |
 
 Run B4 was laid out from a netlist older than the freeze (the synthesis stamp
 had been set back, so the flow kept a stale netlist); run B5 starts from
