@@ -17,7 +17,7 @@ VERILATOR := verilator --binary --timing -Wno-fatal -O2 --x-assign unique --x-in
   signoff revb-own-checks own-checks slvt-check slvt-check-bad power-sources power-activity power-report power-report-bad views
 
 # CI: function checks, padding latency, flow through placement and its checks
-test: bench padding-test x-check core-crossing-test core-crossing-test-bad ci spare-check
+test: bench padding-test x-check core-crossing-test core-crossing-test-bad registers-crossing-test registers-crossing-test-bad ci spare-check
 
 # Sign-off function group while working
 bench:
@@ -66,17 +66,62 @@ core-crossing-test:
 	grep -qx 'CORE CROSSING PASS' $(CROSSING_OUT)/run.log
 	! grep -q 'CORE CROSSING FAIL' $(CROSSING_OUT)/run.log
 
-# The same bench on a copy whose commit event ignores the link reset must fail
+# The same bench on a copy whose commit event ignores the link reset, and on
+# another whose snapshot event does, must fail
 CROSSING_BAD_OUT ?= build/core_crossing_bad
 core-crossing-test-bad:
 	rm -rf $(CROSSING_BAD_OUT)
-	mkdir -p $(CROSSING_BAD_OUT)
-	cp -r $(CROSSING_RTL) $(CROSSING_BAD_OUT)/rtl
-	patch -p1 --no-backup-if-mismatch -d $(CROSSING_BAD_OUT) < tests/cases/core_crossing_unqualified.patch
-	! $(MAKE) --no-print-directory core-crossing-test CROSSING_RTL=$(CROSSING_BAD_OUT)/rtl \
-	  CROSSING_OUT=$(CROSSING_BAD_OUT)/run
-	grep -q '^CORE CROSSING FAIL' $(CROSSING_BAD_OUT)/run/run.log
-	@echo "the core crossing bench fails on the unqualified commit event, as it must"
+	mkdir -p $(CROSSING_BAD_OUT)/commit $(CROSSING_BAD_OUT)/snapshot
+	cp -r $(CROSSING_RTL) $(CROSSING_BAD_OUT)/commit/rtl
+	patch -p1 --no-backup-if-mismatch -d $(CROSSING_BAD_OUT)/commit < tests/cases/core_crossing_unqualified.patch
+	! $(MAKE) --no-print-directory core-crossing-test CROSSING_RTL=$(CROSSING_BAD_OUT)/commit/rtl \
+	  CROSSING_OUT=$(CROSSING_BAD_OUT)/commit/run
+	grep -q '^CORE CROSSING FAIL at .*cfg_pending_valid' $(CROSSING_BAD_OUT)/commit/run/run.log
+	cp -r $(CROSSING_RTL) $(CROSSING_BAD_OUT)/snapshot/rtl
+	patch -p1 --no-backup-if-mismatch -d $(CROSSING_BAD_OUT)/snapshot < tests/cases/core_crossing_snapshot_unqualified.patch
+	! $(MAKE) --no-print-directory core-crossing-test CROSSING_RTL=$(CROSSING_BAD_OUT)/snapshot/rtl \
+	  CROSSING_OUT=$(CROSSING_BAD_OUT)/snapshot/run
+	grep -q '^CORE CROSSING FAIL at .*snapshot handshake' $(CROSSING_BAD_OUT)/snapshot/run/run.log
+	@echo "the core crossing bench fails on the unqualified commit and snapshot events, as it must"
+
+# Register file: a link reset that reaches the two flops of the acknowledge or
+# the response handshake on either side of a pclk edge loads nothing
+REGISTERS_CROSSING_RTL ?= rtl
+REGISTERS_CROSSING_OUT ?= build/registers_crossing
+.PHONY: registers-crossing-test registers-crossing-test-bad
+registers-crossing-test:
+	mkdir -p $(REGISTERS_CROSSING_OUT)
+	$(VERILATOR) --build-jobs 3 --Mdir $(REGISTERS_CROSSING_OUT)/obj --top-module me_registers_crossing_tb \
+	  -o registers_crossing_tb $(addprefix $(REGISTERS_CROSSING_RTL)/,me_pkg.sv me_sync_bit.sv me_registers.sv) \
+	  tb/me_registers_crossing_tb.sv > $(REGISTERS_CROSSING_OUT)/build.log 2>&1
+	$(REGISTERS_CROSSING_OUT)/obj/registers_crossing_tb | tee $(REGISTERS_CROSSING_OUT)/run.log
+	grep -qx 'REGISTERS CROSSING PASS' $(REGISTERS_CROSSING_OUT)/run.log
+	! grep -q 'REGISTERS CROSSING FAIL' $(REGISTERS_CROSSING_OUT)/run.log
+
+# The same bench on a copy whose acknowledge event ignores the link reset and
+# loads local PENDING that only presetn clears, and on another whose response
+# event does the same to the snapshot fields, must fail. Dropping the
+# qualification alone is not enough here: the link reset falls only with
+# core_rst_n or rst_n, and it clears everything that the two events load.
+REGISTERS_CROSSING_BAD_OUT ?= build/registers_crossing_bad
+registers-crossing-test-bad:
+	rm -rf $(REGISTERS_CROSSING_BAD_OUT)
+	mkdir -p $(REGISTERS_CROSSING_BAD_OUT)/acknowledge $(REGISTERS_CROSSING_BAD_OUT)/response
+	cp -r $(REGISTERS_CROSSING_RTL) $(REGISTERS_CROSSING_BAD_OUT)/acknowledge/rtl
+	patch -p1 --no-backup-if-mismatch -d $(REGISTERS_CROSSING_BAD_OUT)/acknowledge \
+	  < tests/cases/registers_acknowledge_unqualified.patch
+	! $(MAKE) --no-print-directory registers-crossing-test \
+	  REGISTERS_CROSSING_RTL=$(REGISTERS_CROSSING_BAD_OUT)/acknowledge/rtl \
+	  REGISTERS_CROSSING_OUT=$(REGISTERS_CROSSING_BAD_OUT)/acknowledge/run
+	grep -q '^REGISTERS CROSSING FAIL at .*acknowledge handshake' $(REGISTERS_CROSSING_BAD_OUT)/acknowledge/run/run.log
+	cp -r $(REGISTERS_CROSSING_RTL) $(REGISTERS_CROSSING_BAD_OUT)/response/rtl
+	patch -p1 --no-backup-if-mismatch -d $(REGISTERS_CROSSING_BAD_OUT)/response \
+	  < tests/cases/registers_response_unqualified.patch
+	! $(MAKE) --no-print-directory registers-crossing-test \
+	  REGISTERS_CROSSING_RTL=$(REGISTERS_CROSSING_BAD_OUT)/response/rtl \
+	  REGISTERS_CROSSING_OUT=$(REGISTERS_CROSSING_BAD_OUT)/response/run
+	grep -q '^REGISTERS CROSSING FAIL at .*response handshake' $(REGISTERS_CROSSING_BAD_OUT)/response/run/run.log
+	@echo "the registers crossing bench fails on both bad copies, as it must"
 
 # Spare clusters within 20 um of every row site, on the placed database
 spare-check: build/flow/4_place.odb

@@ -66,6 +66,9 @@ module me_core_crossing_tb;
 
   int error_count = 0;
   bit pending_watch = 1'b0;
+  bit snapshot_watch = 1'b0;
+  logic [26:0] held_snapshot;
+  logic held_response;
 
   initial begin
     forever begin
@@ -87,6 +90,27 @@ module me_core_crossing_tb;
       fail($sformatf("cfg_pending_valid is %b with no commit since the face took the last set (cfg_pending %h)",
           cfg_pending_valid, cfg_pending));
       pending_watch = 1'b0;
+    end
+  end
+
+  function automatic logic [26:0] snapshot_fields();
+    return {status_busy, status_pending, status_axi_error, status_dropped, status_faces};
+  endfunction
+
+  // While watched, no clk edge may find a snapshot field reloaded or a rising
+  // snapshot_response; reported once
+  always @(posedge clk) begin
+    if (snapshot_watch) begin
+      if (snapshot_fields() !== held_snapshot) begin
+        fail($sformatf("snapshot handshake reloaded busy, pending, axi_error, dropped, faces with no request: %b %b %b %h %h, held %b %b %b %h %h",
+            status_busy, status_pending, status_axi_error, status_dropped, status_faces,
+            held_snapshot[26], held_snapshot[25], held_snapshot[24], held_snapshot[23:8], held_snapshot[7:0]));
+        snapshot_watch = 1'b0;
+      end else if (snapshot_response === 1'b1 && held_response !== 1'b1) begin
+        fail("snapshot handshake: snapshot_response rose with no request");
+        snapshot_watch = 1'b0;
+      end
+      held_response = snapshot_response;
     end
   end
 
@@ -146,6 +170,18 @@ module me_core_crossing_tb;
     end
   endtask
 
+  task automatic take_snapshot(string when);
+    snapshot_request = ~snapshot_request;
+    cycles(6);
+    if (snapshot_response !== snapshot_request) begin
+      fail({"snapshot not answered ", when});
+    end
+    if (snapshot_fields() !== {busy, cfg_pending_valid, dut.axi_error_sticky, dropped, face_count}) begin
+      fail($sformatf("snapshot %h %s does not hold the core status %h", snapshot_fields(), when,
+          {busy, cfg_pending_valid, dut.axi_error_sticky, dropped, face_count}));
+    end
+  endtask
+
   // Skewed link reset
   // After presetn alone the link reset asserts asynchronously to clk, so it
   // can reach u_commit_sync and the acknowledgement flop on either side of one
@@ -191,6 +227,54 @@ module me_core_crossing_tb;
     pending_watch = 1'b0;
   endtask
 
+  // Skewed link reset, snapshot handshake
+  // The same skew between u_snapshot_sync and snapshot_response, with the
+  // snapshot toggle at 1 and every status input changed since that snapshot.
+  // The status fields have no reset, so none of them may be reloaded.
+  task automatic skewed_snapshot_reset(bit synchronizer_first);
+    string order;
+    order = synchronizer_first ? "synchronizer first" : "response first";
+    if (snapshot_request !== 1'b1 || snapshot_response !== 1'b1) begin
+      fail({"snapshot toggle not at 1 before the skewed link reset, ", order});
+    end
+    @(posedge clk);
+    #(2.0 * CLK_HALF_PERIOD - EARLY);
+    held_snapshot = snapshot_fields();
+    held_response = snapshot_response;
+    snapshot_watch = 1'b1;
+    if (synchronizer_first) begin
+      force dut.u_snapshot_sync.rst_n = 1'b0;
+    end else begin
+      force dut.u_snapshot_sync.rst_n = 1'b1;
+      link_rst_n = 1'b0;
+    end
+    @(posedge clk);
+    #(LATE);
+    if (dut.snapshot_sync === snapshot_response) begin
+      fail({"the skew left both flops of the snapshot handshake equal, ", order});
+    end
+    if (synchronizer_first) begin
+      link_rst_n = 1'b0;
+    end
+    release dut.u_snapshot_sync.rst_n;
+    #(DRIVE_DELAY - LATE);
+    if (dut.u_snapshot_sync.rst_n !== 1'b0 || link_rst_n !== 1'b0) begin
+      fail({"link reset not low at both flops after the snapshot skew, ", order});
+    end
+
+    cycles(3);
+    commit_request = 1'b0;
+    snapshot_request = 1'b0;
+    cycles(4);
+    link_rst_n = 1'b1;
+    cycles(8);
+    if (snapshot_response !== 1'b0) begin
+      fail({"snapshot_response not cleared by the link reset, ", order});
+    end
+    snapshot_watch = 1'b0;
+    take_snapshot({"after a skewed snapshot link reset, ", order});
+  endtask
+
   // Main
 
   initial begin
@@ -230,6 +314,29 @@ module me_core_crossing_tb;
     commit_set(numbered_set(3), "after the second skewed link reset");
     expect_snapshot_pending(1'b1, "with the third set pending");
     take_set("of the third set");
+
+    // Snapshot toggle at 1, then new status with a set pending
+    if (snapshot_request === 1'b1) begin
+      take_snapshot("before the snapshot skew");
+    end
+    take_snapshot("at toggle 1");
+    busy = 1'b1;
+    dropped = 16'h1234;
+    face_count = 8'h56;
+    axi_error = 1'b1;
+    cycles(1);
+    axi_error = 1'b0;
+    commit_set(numbered_set(4), "before the snapshot skew");
+
+    // Synchronizer reset before the edge, response reset after it
+    skewed_snapshot_reset(1'b1);
+    take_set("of the fourth set");
+    busy = 1'b0;
+    dropped = 16'h4321;
+    face_count = 8'h65;
+
+    // Response reset before the edge, synchronizer reset after it
+    skewed_snapshot_reset(1'b0);
 
     if (error_count == 0) begin
       $display("CORE CROSSING PASS");

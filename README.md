@@ -191,8 +191,9 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: function sign-off group, padding unit test, four-state reset check, core crossing unit test and its bad input, flow through placement with its checks (and the gate's bad SDC), early sign-off, spare distance check |
-| `make core-crossing-test`, `make core-crossing-test-bad` | the core crossing with the link reset reaching the commit handshake's two flops on either side of a `clk` edge; the same bench on a copy with the unqualified commit event must fail |
+| `make test` | what CI runs: function sign-off group, padding unit test, four-state reset check, core crossing and register file crossing unit tests and their bad inputs, flow through placement with its checks (and the gate's bad SDC), early sign-off, spare distance check |
+| `make core-crossing-test`, `make core-crossing-test-bad` | the core crossing with the link reset reaching the commit or the snapshot handshake's two flops on either side of a `clk` edge; the same bench on a copy with the unqualified commit event, and on one with the unqualified snapshot event, must fail |
+| `make registers-crossing-test`, `make registers-crossing-test-bad` | the register file with the link reset, falling with `core_rst_n`, reaching the acknowledge or the response handshake's two flops on either side of a `pclk` edge; the same bench must fail on a copy whose acknowledge event, or whose response event, ignores the link reset and loads state that only `presetn` clears (with the qualification dropped alone it passes, since the link reset clears all that the two events load) |
 | `make bench` | lock, design, bench, mutants and coverage through `signoff` |
 | `make padding-test` | padding unit latency testbench |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow` |
