@@ -43,6 +43,27 @@ for spot in spots:
     for layer, box in via_boxes(via12, spot):
         shapes.record(layer, box)
 
+# Markers of earlier rounds
+# A marker on M2 can lie at a pin's own M2, which no routing obstruction moves,
+# and at a held shape that the via model above draws smaller than the router
+# does (run B23: a corner of a neighbour's VIA12 17 nm from a new pin's end
+# came back in round 1). So new vias and pin spans keep clear of each M2
+# marker as of any other M2 shape.
+corner_spacing = {"M2": 20, "M3": 20, "M4": 40, "M5": 40, "M6": 40, "M7": 40}
+keepout_boxes = []
+keepout_file = f"{out}/respin_keepouts.txt"
+if os.path.exists(keepout_file):
+    for line in open(keepout_file):
+        if not line.strip():
+            continue
+        name, *corners = line.split()
+        if name not in corner_spacing or len(corners) != 4:
+            sys.exit(f"PINS FAIL: unparsed keep-out line in {keepout_file}: {line.strip()}")
+        keepout_boxes.append((name, tuple(round(float(v) * dbu) for v in corners)))
+for name, box in keepout_boxes:
+    if name == "M2":
+        shapes.record(tech.findLayer("M2"), box)
+
 # Pins
 # A pin with M2 shapes of its own stays connected as well, and a V1
 # obstruction over its M1 keeps the router's access on that M2.
@@ -203,19 +224,10 @@ with open(f"{out}/respin_vias.txt", "w") as listing:
 # from the held corner, and A's nets keep their wires. Run B18's respin routed
 # the marked nets of A again instead, and each round's new wires met further
 # held neighbours (markers 8, 4, 5, 5 after rounds 0 to 3).
-corner_spacing = {"M2": 20, "M3": 20, "M4": 40, "M5": 40, "M6": 40, "M7": 40}
-keepouts = 0
-keepout_file = f"{out}/respin_keepouts.txt"
-if os.path.exists(keepout_file):
-    for line in open(keepout_file):
-        if not line.strip():
-            continue
-        name, *corners = line.split()
-        if name not in corner_spacing or len(corners) != 4:
-            sys.exit(f"PINS FAIL: unparsed keep-out line in {keepout_file}: {line.strip()}")
-        grown = grow(tuple(round(float(v) * dbu) for v in corners), corner_spacing[name], corner_spacing[name])
-        odb.dbObstruction_create(block, tech.findLayer(name), *grown)
-        keepouts += 1
+for name, box in keepout_boxes:
+    grown = grow(box, corner_spacing[name], corner_spacing[name])
+    odb.dbObstruction_create(block, tech.findLayer(name), *grown)
+keepouts = len(keepout_boxes)
 
 odb.write_def(block, f"{out}/respin_scratch.def")
 print(f"PINS PASS: {len(nets)} nets, {sum(via[4] == 'kept' for via in vias)} VIA12 of A kept, "
