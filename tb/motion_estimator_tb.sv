@@ -1499,6 +1499,7 @@ module motion_estimator_tb;
   // register file must hold the clear until that side is out of reset.
   task automatic test_apb_clear();
     int slice;
+    int errors_before;
     setup_memory(2048);
     axi_latency = 100;
     axi_jitter = 50;
@@ -1533,6 +1534,29 @@ module motion_estimator_tb;
     apb_write(REG_STATUS, STATUS_AXI_ERROR, 4'hF, 1'b0, 3, 1'b1);
     settle_snapshot();
     expect_status(0, STATUS_AXI_ERROR, "after a clear written in the first cycle after an APB reset");
+
+    // Set again
+    queue_face(slice, 1, STYLE_MIXED, 1101);
+    commit_configuration(slice);
+    wait_until_drained("second face with error responses");
+    settle_snapshot();
+    expect_status(STATUS_AXI_ERROR, STATUS_AXI_ERROR, "after error responses following the APB resets");
+
+    // Set while the bus idles after a clear
+    // The face is queued only once the clear has completed, so the clear is
+    // the last transfer and every error beat of the face arrives while the bus
+    // is idle. The clear must act once, and the idle cycles after it must not
+    // clear the bit again.
+    commit_configuration(slice);
+    apb_write(REG_STATUS, STATUS_AXI_ERROR);
+    errors_before = error_beats;
+    queue_face(slice, 2, STYLE_MIXED, 1102);
+    wait_until_drained("face with error responses while the bus idles after a clear");
+    if (error_beats == errors_before) begin
+      fail("the face after the idle clear read no error region");
+    end
+    settle_snapshot();
+    expect_status(STATUS_AXI_ERROR, STATUS_AXI_ERROR, "after error responses with the bus idle since the clear");
   endtask
 
   task automatic test_subpel();
