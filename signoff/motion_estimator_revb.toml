@@ -42,7 +42,7 @@ built = "build/views/revb/motion_estimator_shift.sdc"
 start = "build/backend/8_final.odb"
 keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V0", "M1"]
-# The 11 nets that revision B joins to an output pin without a VIA12 in
+# The nets that revision B joins to an output pin without a VIA12 in
 # revision A (flow/respin_pins.py lists them as "new" in respin_vias.txt): the
 # new VIA12's cut is on V1, and its M1 enclosure lies on the pin's own M1, but
 # the check counts the via as a change of layer M1. The merged M1 shapes of both
@@ -55,11 +55,13 @@ except = [
   "u_core_crossing.pad_wait_set",
   "u_core_crossing.pad_wait_sticky_next",
   "u_registers.apb_prdata_9_next",
+  "u_registers.snapshot_capture",
   "u_registers.snapshot_capture_n",
   "u_registers.snapshot_pad_wait_next",
   "u_registers.snapshot_pad_wait_select",
   "u_registers.status_pad_wait",
   "u_registers.status_pad_wait_enable_n",
+  "u_registers.status_read_select",
 ]
 reason = "a new VIA12 on a rewired output pin adds a V1 cut, which a metal-only revision may add; M1 itself is unchanged, as the XOR of every layer through M1 shows"
 
