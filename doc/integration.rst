@@ -59,7 +59,7 @@ the block's outstanding reads when it asserts.
 The tree figures below are what the sibling engines must be balanced
 against.
 They come from ``scripts/clock_report.tcl`` on the extracted wires of
-revision A's final database of release 1.1 in its closing run B21 (``make
+revision A's final database of release 1.2 in its closing run B23 (``make
 own-checks``), counted from
 the clock port to each register's clock pin and each macro's clock pin.
 Revision B has the same tree, since its respin adds no cell and moves none.
@@ -73,29 +73,29 @@ Revision B has the same tree, since its respin adds no cell and moves none.
      - Macros (ps)
      - Skew (ps)
    * - ``clk``, SS
-     - 17,065 and 11 macros
-     - 292.1 / 310.2 / 335.3
-     - 306.1 to 333.8
-     - 43.1
+     - 17,061 and 11 macros
+     - 286.6 / 315.6 / 341.3
+     - 286.6 to 339.9
+     - 54.7
    * - ``clk``, FF
-     - 17,065 and 11 macros
-     - 202.8 / 216.9 / 243.3
-     - 210.5 to 232.9
-     - 40.5
+     - 17,061 and 11 macros
+     - 202.0 / 221.2 / 252.3
+     - 205.9 to 246.8
+     - 50.3
    * - ``pclk``, SS
      - 516
-     - 103.6 / 106.8 / 112.1
+     - 101.5 / 104.5 / 108.6
      - none
-     - 8.5
+     - 7.2
    * - ``pclk``, FF
      - 516
-     - 65.3 / 68.4 / 73.4
+     - 64.0 / 67.1 / 70.8
      - none
-     - 8.1
+     - 6.8
 
 The port budgets count from the mean, and every register behind a port lies
-within 18 ps of it at both corners (329 port registers on ``clk``, worst
-17.5 ps at SS; 452 on ``pclk``, worst 5.0 ps at SS).
+within 17 ps of it at both corners (327 port registers on ``clk``, worst
+16.9 ps at SS; 451 on ``pclk``, worst 3.2 ps at SS).
 Release 1.0 (run B11) had 313.0 ps mean and 51.5 ps of skew on ``clk`` at SS.
 
 Scan
@@ -148,11 +148,11 @@ with the run that made it.
 Signal routing stays on M2 to M7, and M8 and above are free over the block
 apart from those straps.
 
-The block draws 115.2 mW at SS on the workload (release 1.1, run B21, the
-signoff command's power check; release 1.0: 117.3 mW), 81.2 mW of it in the macros as sign-off counts their
+The block draws 115.0 mW at SS on the workload (release 1.2, run B23, the
+signoff command's power check; release 1.1: 115.2 mW; release 1.0: 117.3 mW), 81.2 mW of it in the macros as sign-off counts their
 configured power (5 mW per window macro, 3 mW per staging macro and 4 mW for
 the current-block macro in the limits); that share is an estimate.
-The drop at the feed points above was 1.63% of VDD and 2.04% of VSS in the
+The drop at the feed points above was 1.50% of VDD and 1.77% of VSS in the
 same run.
 Estimates
 ---------
@@ -191,11 +191,11 @@ revision are also kept in the repository under ``views/reva`` and
 ``signoff`` run, whose ``rebuilt`` check compares them with the kept copies,
 so a kept view that no longer matches its database fails sign-off.
 GDS, netlist and SPEF stay build products.
-Run B21, release 1.1's closing run, wrote both sets (``make signoff``), and
-they equal the kept ones; the fast model's clock-to-output of ``res_valid``
-is 436 to 525 ps over the loads of the table's first row, against 710 to
-888 ps in the slow model (revision A; B's differ by under 0.1 ps; release
-1.0: 427 to 508 and 688 to 865 ps).
+Run B23, release 1.2's closing run, wrote both kept sets (``make views``
+for each revision); the fast model's clock-to-output of ``res_valid`` is
+432 to 532 ps over the loads of the table's first row, against 699 to 877
+ps in the slow model (revision A; B's differ by under 0.2 ps; release 1.1:
+436 to 525 and 710 to 888 ps).
 
 Revision B
 ----------

@@ -279,3 +279,23 @@ Area is the standard-cell and macro area from the placer.
      - 0 router markers; routing check and deck clean for both revisions
      - 30,247
      - `b21-closing-run.rst`
+   * - B22
+     - 869d192
+     - fresh clone, make of A's GDS: synthesis, floorplan (47.1% at the start), placement, tree and global route done; lost with the machine during the detailed route, so no figure of it was kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not routed
+     - not kept
+     - none
+   * - B23
+     - f57f7d1
+     - closing run of release 1.2: A's flow to GDS from a fresh clone (2 h 15 min, one whole-design route, 1,510 hold cells, 105,534 cells, leakage 1.159 mW), then the parts of make signoff by hand: SIGNOFF PASS motion_estimator (30 passed), OWN CHECKS PASS; B's respin clean in round 2 after the pin fix of 1d56b7b, SIGNOFF PASS motion_estimator_revb (30 passed) once frozen.except named the 13 nets with a new VIA12 (a1fb286), REVB OWN CHECKS PASS; views of both committed
+     - +10.0
+     - 0.0
+     - +0.6 (FF)
+     - none
+     - 0 router markers; routing check and deck clean for both revisions
+     - 30,175
+     - `b23-closing-run.rst`

@@ -9,7 +9,7 @@ the neighbouring face into a padded band. The block is one flat level,
 ASAP7 at 1.0 GHz with OpenROAD-flow-scripts synthesis and our own OpenROAD
 stages.
 
-<img src="runs/layout.png" alt="Final layout of release 1.1, run B21, by unit" width="480">
+<img src="runs/layout.png" alt="Final layout of release 1.2, run B23, by unit" width="480">
 
 The window macros stand in four facing pairs along the north edge, the
 staging and current-block macros along the west edge, and the eight
@@ -17,159 +17,153 @@ candidate column stripes below the macro row. The picture colours the cells
 of each unit, draws the clock trunk and the tree's roots, and marks the pin
 groups on the edges.
 
-Release 1.1 (commit 4fdd7e6) is **signed off** for both revisions. Run B21
-ran `make signoff JOBS=12` from a fresh clone of that commit, with an empty
-`build/` link and the locked limits beside the clone, on a machine where
-only short report scripts ran beside it: `MAKE SIGNOFF PASS` in 4 h 59 min
-(revision A's GDS after 2 h 28 min, its verdict after 3 h 19 min, revision
-B's after 4 h 47 min), 41.3 GB peak in one process (41.1 GB used on the
-machine at most); `SIGNOFF PASS motion_estimator: 30 passed` with the lock
-check applied, `OWN CHECKS PASS`, `SIGNOFF PASS motion_estimator_revb: 30
-passed`, `REVB OWN CHECKS PASS`, and the views of both equal to the
-committed ones (`rebuilt`); every database of A's chain has run B18's
-SHA-256 (final database `c84bc7a6...`). Release 1.1 keeps release 1.0's
-RTL, testbench, outline and targets, and recovers power and area of
-revision A: registers and scan chains are put on the clock tree's leaves
-before any hold repair, hold margins at global route are set by class of
-path, the whole design is routed once, and SLVT cells off the clock network
-take their LVT flavour where setup at SS allows. Against release 1.0,
-revision A has 1,652 hold repair cells in place of 7,972, 106,105 placed
-standard cells in place of 112,325, 1.161 mW of standard-cell leakage at SS
-(45.0% lower) and 115.2 mW in place of 117.3 (record
-[runs/b21-closing-run.rst](runs/b21-closing-run.rst), sign-off excerpts
-[runs/b21-signoff.log](runs/b21-signoff.log) and
-[runs/b21-signoff-revb.log](runs/b21-signoff-revb.log)).
+Release 1.2 is **signed off** for both revisions in run B23: `SIGNOFF PASS
+motion_estimator: 30 passed`, `OWN CHECKS PASS`, `SIGNOFF PASS
+motion_estimator_revb: 30 passed` and `REVB OWN CHECKS PASS`, with the views
+of both equal to the committed ones (`rebuilt`). It mends three faults of
+the register file and the core crossing in both revisions (the RTL freeze
+table below), and its shift SDC holds the scan flops' SE pins at 1 in place
+of `scan_en`, so that the clock gates pass their edge in shift mode. B23
+laid out a fresh clone of commit f57f7d1 (`make build/backend/8_final.gds`,
+2 h 15 min, 41.0 GB used at most on the machine) and then ran the parts of
+`make signoff` by hand, overlapped. Against release 1.1, revision A has
+1,510 hold repair cells in place of 1,652, 105,534 placed standard cells in
+place of 106,105, 1.159 mW of standard-cell leakage at SS and 115.0 mW in
+place of 115.2; the hold margin at FF is thinner, +0.6 ps against +7.5
+(record [runs/b23-closing-run.rst](runs/b23-closing-run.rst), sign-off
+excerpts [runs/b23-signoff.log](runs/b23-signoff.log) and
+[runs/b23-signoff-revb.log](runs/b23-signoff-revb.log)).
 
-To rebuild release 1.1: clone commit 4fdd7e6 (or a later one; the
-commits after it add records only), make `build/` an empty folder (or a
-link to one), put the locked limits beside the clone, and run `make
-signoff JOBS=12`; it needs about 5 hours and 44 GB, and ends in
-`MAKE SIGNOFF PASS` with the figures in the tables below.
+Release 1.2 is commit a1fb286 (the records follow it). Its layout inputs
+are those of f57f7d1; the commits from there to a1fb286 add the views that
+B23 wrote, the bench case and unit tests that came during the run, and the
+respin's pin fix and revision B's `frozen.except` list that B's layout
+needed. To rebuild it: clone the release commit, make `build/` an empty
+folder (or a link to one), put the locked limits beside the clone, and run
+`make signoff JOBS=12`; it needs about 5 hours and 44 GB. That whole
+target from a fresh clone of the release commit has not been run (open
+items).
 
-Release 1.0 (commit 8b6768b) is signed off for both revisions too. Run
-B14 ran `make signoff JOBS=12` from a fresh clone of that commit in the
-same way: `MAKE SIGNOFF PASS` in 4 h 02 min, 43.2 GB peak in one process,
-`SIGNOFF PASS` for both revisions with 29 checks passed each, both own
-checks and the views; every recorded figure equalled run B11's, and A's
-final database had B11's SHA-256 (`8ffdd917...`). Runs B12 and B13 had
-judged the same databases in B11's clone
-([runs/b12-revb-release.rst](runs/b12-revb-release.rst),
-[runs/b12-signoff.log](runs/b12-signoff.log),
-[runs/b12-signoff-revb.log](runs/b12-signoff-revb.log),
-[runs/b11-clean-checkout.rst](runs/b11-clean-checkout.rst)). To rebuild
-it: `git checkout 8b6768b`, an empty `build/`, and `make signoff
-JOBS=12` (about 4 hours and 44 GB).
+Release 1.1 (commit 4fdd7e6) was signed off for both revisions in run B21
+(`make signoff JOBS=12` from a fresh clone: `MAKE SIGNOFF PASS` in 4 h 59
+min, [runs/b21-closing-run.rst](runs/b21-closing-run.rst)), and release
+1.0 (commit 8b6768b) in runs B11 to B14
+([runs/b11-clean-checkout.rst](runs/b11-clean-checkout.rst),
+[runs/b12-revb-release.rst](runs/b12-revb-release.rst)). Both carry the
+register-file faults that release 1.2 mends. To rebuild either: `git
+checkout` its commit, an empty `build/`, and `make signoff JOBS=12`.
 
 Revision B is the metal-only respin of A's final database: 11 spare cells
 rewired, every instance and every layer through M1 as in A (the XOR of the
-GDS layers through M1 is empty). In release 1.1 its touched nets are routed
-with every other wire held, in rounds checked by the router's checker, and
-each marker between two objects becomes a keep-out for the new wires in the
-next round (run B21: 8 markers after round 0, none after round 1). Its
-frozen check lists the 11 nets that gain a new VIA12 on an output pin under
-`frozen.except`, with the XOR standing behind them.
+GDS layers through M1 is empty). Its touched nets are routed with every
+other wire held, in rounds checked by the router's checker, and each marker
+between two objects becomes a keep-out for the new wires, and on M2 for the
+new pins, in the next round (run B23: 10 markers after round 0, 1 after
+round 1, none after round 2). Its frozen check lists the 13 nets that gain
+a new VIA12 on an output pin under `frozen.except`, with the XOR standing
+behind them.
 
 ## Targets and results
 
-Release 1.1, run B21: `make signoff JOBS=12` from a fresh clone of commit
-4fdd7e6 (release 1.1). Each revision's figures come from its own `signoff`
-run with `--record` (recorded in [runs/signoff.csv](runs/signoff.csv)) and
-its own checks, in that run. Release 1.0's figures are revision A's of run
-B11 (commit 4027318), which run B14 repeated from a fresh clone of 8b6768b;
-revision B's of release 1.0 follow the table.
+Release 1.2, run B23 (layout of commit f57f7d1). Each revision's figures
+come from its own `signoff` run with `--record` (recorded in
+[runs/signoff.csv](runs/signoff.csv)) and its own checks, in that run.
+Release 1.1's figures are revision A's of run B21 (commit 4fdd7e6).
 
-| Target | Requirement | Release 1.1, A (B21) | Release 1.1, B (B21) | Release 1.0, A (B11) |
+| Target | Requirement | Release 1.2, A (B23) | Release 1.2, B (B23) | Release 1.1, A (B21) |
 |---|---|---|---|---|
-| Clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup +10.2 ps at SS, +162.7 at TT, +225.0 at FF; hold +7.5 ps at FF, +19.0 at TT, +32.9 at SS; shift mode setup +730.4 ps at SS; slew at most 293.9 ps against 320; clock slew 53.0 ps at TT (limit 60) | setup +10.2 ps at SS, +162.7 at TT, +224.9 at FF; hold +7.5 ps at FF, +19.0 at TT, +32.9 at SS; shift mode setup +730.1 ps at SS; slew at most 293.9 ps; clock slew 53.0 ps at TT | setup +17.0 ps at SS, +154.7 at TT, +218.2 at FF; hold +2.1 ps at FF, +15.9 at TT, +21.7 at SS; slew at most 301.4 ps against 320; clock slew 46.5 ps at TT (limit 60) |
-| Throughput | at most 2,314 cycles per block | 2,128 on the workload (500-cycle AXI latency); 1,278 on an interior block row | 2,139 on the workload (the specification's throughput section traces the 11 cycles to the random read latency); 1,278 interior | 2,128 on the workload (500-cycle AXI latency); 1,278 on an interior block row |
-| Padding latency | at most 14 cycles | 10 to 13 cycles, whole word 27 to 46 (padding unit testbench in the own checks); a copy slowed by 3 cycles fails (sign-off's faults check) | not run on B in B21; B's patches leave the padding unit as in A | 10 to 13 cycles, whole word 27 to 46; a copy slowed by 3 cycles fails |
-| Size | planned 100,000 cells (the first estimate of 50,000 was low) | 101,245 cells synthesized (95,796 without buffers and ties), 106,105 placed and routed (cell area 15,854 um2) | 101,316 cells synthesized from the patched RTL (95,866 without buffers and ties), the same 106,105 placed cells as A | 101,245 cells synthesized (95,796 without buffers and ties), 112,325 placed and routed (cell area 16,489 um2) |
-| Outline | about 1.5:1, 47% starting utilization, die at most 60,000 um2 | die 299.5 x 200.3 um (59,999 um2), core 297.3 x 198.2 um, 47.2% at the start (floorplan log), 51.3% routed | the same outline | die 299.5 x 200.3 um (59,999 um2), core 297.3 x 198.2 um, 47.2% at the start, 52.4% routed |
-| Signal layers | M2 to M7 | M2 to M7, 791,195 um of wire and 1,081,638 vias; no router marker; routing check (0 violations, opens or shorts on 105,979 nets) and the deck clean (on the 126 of 630 windows that sign-off's deck draws) | M2 to M7, 791,470 um of wire and 1,081,956 vias; no router marker; routing check (0 violations, opens or shorts on 105,988 nets) and the deck clean (126 of 630 windows); frozen check 10 of 10 | M2 to M7, 798,551 um of wire and 1,111,285 vias; no router marker; routing check and deck clean |
-| SLVT share | at most 32% of cells | 1.3% (1,367 of 106,105 standard cells) | the same cells | 17.8% (19,953 of 112,325 standard cells) |
-| Insertion delay | at most 350 ps | 310.2 ps mean, 335.3 ps at the latest pin at SS; 216.9 ps mean, 243.3 ps latest at FF; sign-off's mean clock arrival 310.2 ps at SS, 216.9 ps at FF | the same tree | 313.0 ps mean, 335.3 ps at the latest pin (a macro) at SS; 219.1 ps mean and 243.0 ps latest at FF |
-| Skew | at most 80 ps | 43.1 ps at SS, 40.5 ps at FF (clk; pclk 8.5 and 8.1 ps); port registers within 17.5 ps of the mean (sign-off's port skew 17.5 ps at SS, limit 50) | the same tree; port registers within 17.5 ps of the mean (sign-off) | 51.5 ps at SS, 40.4 ps at FF (clk; pclk 8.0 and 6.4 ps); port registers within 15.9 ps of the mean |
-| Static IR drop | within 3% per rail | 1.63% on VDD (10.2 mV), 2.04% on VSS (12.9 mV), fed at the 196 VDD and 168 VSS M8 landing points | 1.62% on VDD (10.2 mV), 2.04% on VSS (12.9 mV) | 1.65% on VDD (10.4 mV), 2.06% on VSS (13.0 mV) |
-| Power | estimate | 115.2 mW at SS on the workload, 81.2 mW of it the macros' configured power; standard-cell leakage 1.161 mW (scripts/power_report.tcl) | 115.1 mW at SS on the workload, 81.2 mW of it the macros' configured power | 117.3 mW at SS on the workload, 81.2 mW of it the macros' configured power |
-| Spares | about 2% of instances, 20 um from every site | 1.99% (92 clusters, 2,116 cells of 106,116 instances); farthest row site 17.5 um; all 4,048 tied inputs on routed nets on M2 or above | 11 of A's spares rewired (at most 30), on the same 2,116 spare cells | 1.88% (2,116 cells of 112,336 instances); farthest row site 17.5 um; all 4,048 tied inputs on M2 or above |
-| Function | bench, coverage, mutants | 11 bench runs pass on the RTL and on both netlists (22 gate-level items); lines 99.9%, branches 99.7%; mutants 30 of 30 and 18 of 20 | 12 bench runs (A's 11 and pad_wait) pass on the RTL and both netlists (24 gate-level items); lines 99.9%, branches 99.7%; mutants 30 of 30 and 18 of 20 | 11 bench runs pass on the RTL and both netlists; lines 99.9%, branches 99.7%; mutants 30 of 30 and 18 of 20 |
+| Clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup +10.0 ps at SS, +142.1 at TT, +210.5 at FF; hold +0.6 ps at FF, +18.8 at TT, +35.6 at SS; shift mode setup +582.7 ps at SS; slew at most 308.1 ps against 320; clock slew 39.9 ps at TT (limit 60) | setup +10.0 ps at SS, +142.1 at TT, +210.5 at FF; hold +0.6 ps at FF, +18.8 at TT, +35.6 at SS; shift mode setup +582.7 ps at SS; slew at most 308.1 ps; clock slew 39.9 ps at TT | setup +10.2 ps at SS, +162.7 at TT, +225.0 at FF; hold +7.5 ps at FF, +19.0 at TT, +32.9 at SS; shift mode setup +730.4 ps at SS; slew at most 293.9 ps; clock slew 53.0 ps at TT |
+| Throughput | at most 2,314 cycles per block | 2,128 on the workload (500-cycle AXI latency); 1,278 on an interior block row | 2,139 on the workload (the specification's throughput section traces the 11 cycles to the random read latency); 1,278 interior | 2,128 on the workload; 1,278 on an interior block row |
+| Padding latency | at most 14 cycles | 10 to 13 cycles, whole word 27 to 46 (padding unit testbench in the own checks); a copy slowed by 3 cycles fails (sign-off's faults check) | not run on B; B's patches leave the padding unit as in A | 10 to 13 cycles, whole word 27 to 46 |
+| Size | planned 100,000 cells (the first estimate of 50,000 was low) | 100,896 cells synthesized (95,530 without buffers and ties), 105,534 placed and routed (cell area 15,782 um2) | 100,988 cells synthesized from the patched RTL (95,634 without buffers and ties), the same 105,534 placed cells as A | 101,245 cells synthesized (95,796 without buffers and ties), 106,105 placed and routed (cell area 15,854 um2) |
+| Outline | about 1.5:1, 47% starting utilization, die at most 60,000 um2 | die 299.5 x 200.3 um (59,999 um2), core 297.3 x 198.2 um, 47.1% at the start (floorplan log), 51.2% routed | the same outline | the same die and core, 47.2% at the start, 51.3% routed |
+| Signal layers | M2 to M7 | M2 to M7, 785,264 um of wire and 1,075,181 vias; no router marker; routing check (0 violations, opens or shorts on 105,434 nets) and the deck clean (on the 126 of 630 windows that sign-off's deck draws) | M2 to M7, 785,474 um of wire and 1,075,477 vias; no router marker; routing check (0 violations, opens or shorts on 105,443 nets) and the deck clean (126 of 630 windows); frozen check 10 of 10 | M2 to M7, 791,195 um of wire; no router marker; routing check and deck clean |
+| SLVT share | at most 32% of cells | 1.4% (1,515 of 105,534 standard cells) | the same cells | 1.3% (1,367 of 106,105) |
+| Insertion delay | at most 350 ps | 315.6 ps mean, 341.3 ps at the latest pin at SS; 221.2 ps mean, 252.3 ps latest at FF; sign-off's mean clock arrival 315.6 ps at SS, 221.2 ps at FF | the same tree | 310.2 ps mean, 335.3 ps at the latest pin at SS |
+| Skew | at most 80 ps | 54.7 ps at SS, 50.3 ps at FF (clk; pclk 7.2 and 6.8 ps); port registers within 16.9 ps of the mean (sign-off's port skew 16.9 ps at SS, limit 50) | the same tree; port registers within 16.9 ps of the mean (sign-off) | 43.1 ps at SS, 40.5 ps at FF; port registers within 17.5 ps of the mean |
+| Static IR drop | within 3% per rail | 1.50% on VDD (9.4 mV), 1.77% on VSS (11.1 mV), fed at the 196 VDD and 168 VSS M8 landing points | 1.50% on VDD (9.4 mV), 1.77% on VSS (11.1 mV) | 1.63% on VDD, 2.04% on VSS |
+| Power | estimate | 115.0 mW at SS on the workload, 81.2 mW of it the macros' configured power; standard-cell leakage 1.159 mW (scripts/power_report.tcl) | 114.9 mW at SS on the workload, 81.2 mW of it the macros' configured power | 115.2 mW at SS; standard-cell leakage 1.161 mW |
+| Spares | about 2% of instances, 20 um from every site | 1.98% (91 clusters, 2,093 cells of 105,545 instances); farthest row site 17.5 um; all 4,004 tied inputs on routed nets on M2 or above | 11 of A's spares rewired (at most 30), on the same 2,093 spare cells | 1.99% (2,116 cells of 106,116 instances); farthest row site 17.5 um |
+| Function | bench, coverage, mutants | 11 bench runs pass on the RTL and on both netlists (22 gate-level items); lines 99.9%, branches 99.7%; mutants 29 of 30 and 18 of 20 (bench of f57f7d1; the survivor fails the `apb_clear` run of commit 4d2685c) | 12 bench runs (A's 11 and pad_wait) pass on the RTL and both netlists (24 gate-level items); lines 99.9%, branches 99.7%; mutants 29 of 30 and 18 of 20 (the same survivor) | 11 bench runs pass on the RTL and both netlists; lines 99.9%, branches 99.7%; mutants 30 of 30 and 18 of 20 |
 
-Revision B of release 1.0, run B12 (commit 07fdb2b), against the same
-targets: setup +17.0 ps at SS, +154.2 at TT, +216.9 at FF; hold +21.7, +15.9
-and +2.1 ps; slew at most 301.4 ps; clock slew 46.5 ps; port registers
-within 15.9 ps of the mean; IR drop 1.64% on VDD and 2.06% on VSS; 117.2 mW;
-2,139 cycles per block on the workload (A: 2,128; the specification's
-throughput section traces the 11 cycles to the random read latency), 1,278
-interior; 101,316 cells synthesized from the patched RTL; 798,834 um of wire
-on 112,208 signal nets; no router marker, routing check and deck clean;
-cells added, removed, resized and moved 0, 11 spares rewired.
+Revision B's new paths in run B23, timed alone by `make respin-timing`:
+worst setup 24.1 ps and hold 41.2 ps at SS in func, 463.5 and 15.5 ps at FF in func, 802.0 and 41.2 ps at SS in shift, 899.0 and 15.5 ps at FF in shift (release 1.1, run B21: 78.5 and 46.0, 494.3 and 18.9, 796.4 and 46.0, 895.5 and 18.9 ps).
 
-Revision B's new paths in run B21, timed alone by `make respin-timing`:
-worst setup 78.5 ps and hold 46.0 ps at SS in func, 494.3 and 18.9 ps at FF in func, 796.4 and 46.0 ps at SS in shift, 895.5 and 18.9 ps at FF in shift (release 1.0, run B12: 113.6 and 42.9 ps at SS in func, 510.2
-and 16.7 ps at FF in func, 797.0 and 42.9 ps at SS in shift, 895.7 and 16.7
-ps at FF in shift).
+Release 1.1's own targets (power and area recovery at the same outline),
+on revision A's final database, against release 1.0's revision A (runs B11
+and B15, whose final databases are the same):
 
-Release 1.1's own targets, on revision A's final database of run B21,
-against release 1.0's revision A (runs B11 and B15, whose final databases
-are the same):
+| Figure | Release 1.0 (B11, B15) | Target | Release 1.1 (B21) | Release 1.2 (B23) |
+|---|---|---|---|---|
+| Hold repair cells, all stages | 7,972 (tree 2,383, global route 5,455, extracted wires 134) | at most 2,500 | 1,652 (tree 919, global route 733, extracted wires 0) | 1,510 (tree 781, global route 729, extracted wires 0) |
+| Placed standard cells | 112,325 | at most 110,000 | 106,105 | 105,534 |
+| Whole-design detailed routes | 2 | 1 | 1 (`ECO DECISION: no repair`) | 1 (`ECO DECISION: no repair`) |
+| Spares | 1.88% (2,116 of 112,336 instances) | 2.0% give or take 0.2, 20 um rule, ties on M2 or above | 1.99% (2,116 of 106,116), 17.5 um, 4,048 of 4,048 ties | 1.98% (2,093 of 105,545), 17.5 um, 4,004 of 4,004 ties |
+| Standard-cell leakage at SS (scripts/power_report.tcl) | 2.112 mW (B15) | at least 25% lower | 1.161 mW, 45.0% lower | 1.159 mW, 45.1% lower |
+| Total power at SS (sign-off) | 117.3 mW | at most 117.3 mW | 115.2 mW (B: 115.1 mW) | 115.0 mW (B: 114.9 mW) |
+| Every target of the specification | met | met | met for both revisions | met for both revisions (table above) |
 
-| Figure | Release 1.0 (B11, B15) | Release 1.1 target | Release 1.1 (B21) |
-|---|---|---|---|
-| Hold repair cells, all stages | 7,972 (tree 2,383, global route 5,455, extracted wires 134) | at most 2,500 | 1,652 (tree 919, global route 733, extracted wires 0) |
-| Placed standard cells | 112,325 | at most 110,000 | 106,105 |
-| Whole-design detailed routes | 2 | 1 | 1 (`ECO DECISION: no repair`) |
-| Spares | 1.88% (2,116 of 112,336 instances) | 2.0% give or take 0.2, 20 um rule, ties on M2 or above | 1.99% (2,116 of 106,116 instances), farthest row site 17.5 um, 4,048 of 4,048 tied inputs on M2 or above |
-| Standard-cell leakage at SS (scripts/power_report.tcl) | 2.112 mW (B15) | at least 25% lower | 1.161 mW, 45.0% lower |
-| Total power at SS (sign-off) | 117.3 mW | at most 117.3 mW | 115.2 mW (revision B: 115.1 mW) |
-| Every target of the specification | met | met | met for both revisions (table above) |
-
-The runs are listed in [runs/index.rst](runs/index.rst). Run B16 (the trial
-from release 1.0's placement), B18 (revision A of commit 6fa2f00) and B19
-(revision B on B18's A) led to the release; their records are in `runs/`.
-Timing and power that involve the fakeram macros rest on their typical-only
-views and the configured macro power, so they are estimates.
+The runs are listed in [runs/index.rst](runs/index.rst). Timing and power
+that involve the fakeram macros rest on their typical-only views and the
+configured macro power, so they are estimates.
 
 ## Open items
 
-- Release 1.1's setup margin at SS is +10.2 ps against release 1.0's
-  17.0: the SLVT to LVT swap spends setup slack down to its 10 ps margin on
-  every path it touches, and the worst hold endpoint at FF is a macro pin
-  at 7.5 ps (inputs 20 ps early). The macro arcs are typical-only
-  views (estimates), so the margin at a macro pin rests on them.
-- Revision B's frozen check excepts the 11 nets that gain a new VIA12
+- Release 1.2's hold margin at FF is +0.6 ps (sign-off, run B23), at the
+  write data of a window macro (`u_fill/win_wr_data[5]` to
+  `u_window/macro_write_data[5]`, a data path). Hold repair at global route
+  gave the data class 10 ps, and the extracted wires took 9.4 ps of it
+  (the class's 99% drop is 23.4 ps), so the margin held by a thin amount.
+  Setup at SS is +10.0 ps, where the SLVT to LVT swap stops by design. The
+  macro arcs are typical-only views (estimates).
+- `make signoff` as one target from a fresh clone of the release commit has
+  not been run. B23 laid out a clone of f57f7d1 and ran the target's parts
+  by hand; the commits after f57f7d1 change no layout stage's input, but the
+  respin's pin fix and revision B's `frozen.except` came during the run,
+  and the sign-off runs judged the bench of f57f7d1.
+- The sign-off mutant check of run B23 left mutant 13 (`write_access`
+  inverted in `status_write`) alive; the `apb_clear` run of commit 4d2685c
+  fails on that copy of the RTL (`eco/revb_bench.sh` on a copy), and CI's
+  function group runs the mutant check on it. Two module mutants survive as
+  before. Mutant 101 (`u_padding.advance` stuck at 1 in the logic of
+  `stage4_flip`) is equivalent, and the bench says why beside the cube run.
+  Mutant 103 (`u_apb_reset_return.first_stage` never reset) only delays the
+  register file's return from an APB reset by one `pclk` cycle, which the
+  interface allows, so the bench cannot tell it apart.
+- Revision B's frozen check excepts the 13 nets that gain a new VIA12
   (`frozen.except` in `signoff/motion_estimator_revb.toml`), since the check
-  counts a VIA12's cut as a change of M1. A change of M1 on those 11 nets
+  counts a VIA12's cut as a change of M1. The list follows the respin of the
+  layout (11 nets on release 1.1's layout, 13 on this one), so a new layout
+  needs it rewritten from `respin_vias.txt`. A change of M1 on those nets
   would pass that check; the XOR of every GDS layer through M1
   (`scripts/xor_base_layers.py`, in `make respin-check`) covers them and
-  passes in run B21.
+  passes in run B23.
 - The respin's stand-in pins are sized by the project's own reading of the
-  M2 rules (40 nm at least, 40 nm end to end, 20 nm at corners); the
-  router's checker in the rounds does not judge the pins' own shapes, so a
-  miss there shows first in sign-off's routing and drc checks (as in B11,
-  and in run B19's first respin: one Min Area on M2 at a 28 nm stand-in of
-  `net6964`, whose corner test had counted the corners of a neighbour's
-  via shapes that its M2 wire joins; the test now counts only corners of
-  the merged M2).
-- Two module mutants survive. Mutant 101 (`u_padding.advance` stuck at 1 in
-  the logic of `stage4_flip`) is equivalent, and the bench says why beside
-  the cube run. Mutant 103 (`u_apb_reset_return.first_stage` never reset)
-  only delays the register file's return from an APB reset by one `pclk`
-  cycle, which the interface allows, so the bench cannot tell it apart.
-- The rtl check does not prove every compare point: in run B21, 1 of
-  53,252 on revision A (`u_padding.line_sum[10]`) and 2 of 53,257 on
-  revision B (`u_padding.line_sum[10]` and column 5's
-  `u_slice_sad.slice_sum[12]`) rest on 20,000 random cycles, with no
-  difference in 64 runs (release 1.0, run B12: `line_sum[10]` and
-  `line_sum[22]` on A, `line_sum[10]` on B).
+  M2 rules (40 nm at least, 40 nm end to end, 20 nm at corners) and its own
+  model of the neighbouring vias' M2. In run B23 that model drew a
+  neighbour's VIA12 9 nm short of the router's shape, and the Corner Spacing
+  it missed came back in the next round until the round's markers were
+  made M2 shapes for the pins too. The model itself is unchanged, so such a
+  miss costs a round, and a miss on a layer the pins do not use would show
+  first in sign-off's routing and drc checks.
+- The rtl check does not prove every compare point: in run B23, 1 of
+  53,252 on revision A (`u_padding.line_sum[10]`) and 1 of 53,257 on revision B (the same point) rest on 20,000
+  random cycles.
 - The bench's workload figure moves by about 11 cycles per block with the
   random read latency (seeds 1 to 40: 2,128 to 2,139 on revision A), so it
   cannot tell the two revisions apart (specification, Throughput).
-- CI takes 27 to 55 minutes against an aim of 20 (1,826 s for `.ci/run`
-  on a clean clone of commit 6c90b14, the record of run B21, with an empty
-  HOME, alone on the machine; 2,362 s on commit 4fdd7e6, release 1.1; 1,646 s on commit 28ec8c6 beside run B12's
-  respin; 1,596 s on commit cf167dc beside run B11's synthesis and placement; 3,295 s on commit
-  e351d37 on an earlier machine), most of it the timing-driven global
-  placement of 101,000 cells. No check was dropped to shorten it.
+- CI takes 27 to 55 minutes against an aim of 20 (2,493 s for `.ci/run` with an empty HOME on a clean clone of commit 4d2685c, beside run B23's sign-off of revision B; 1,828 s on
+  commit f57f7d1 beside run B23's synthesis and placement; 1,826 s on commit
+  6c90b14 alone on the machine; 3,295 s on commit e351d37 on an earlier
+  machine), most of it the timing-driven global placement of 101,000 cells.
+  No check was dropped to shorten it.
+- The crossing unit benches skew the link reset across each handshake's two
+  flops in the RTL only. The register file bench lets the link reset fall
+  with `core_rst_n`, not with `rst_n` after `presetn` alone, and neither
+  bench runs on a netlist. On the register file side the qualification by
+  the link reset changes nothing that the bench can see, since that reset
+  clears everything the two events load; its bad copies therefore also move
+  that state under `presetn`.
 - Weaknesses of the route rounds (the clock move's and the respin's): the
   route check does not act on markers with one source (wire ends cut at its
   box edges), so a real one-source marker there would pass; the clock
@@ -225,10 +219,10 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
 
 `build/` is a plain folder in a fresh clone; every result is rebuilt from the
 committed files. Revision A: `make gds` builds its final database and GDS in
-`build/backend` (2 h 28 min on 8 threads in run B21), and `signoff run
+`build/backend` (2 h 15 min on 8 threads in run B23), and `signoff run
 signoff/motion_estimator.toml` judges it. Revision B: `make revb-sources
 revb-synth respin` patches the sources under `build/revb/src`, synthesizes
-them and respins A's final database into `build/revb` (25 minutes in run B21;
+them and respins A's final database into `build/revb` (about 30 minutes in run B23;
 it needs A's database and never starts A's flow), and `signoff run
 signoff/motion_estimator_revb.toml` judges it. `make signoff` does all of
 it, with every own check and the views.
