@@ -21,7 +21,9 @@ clean clone of the same commit beside it until 09:28. Then the parts of
 respin, then B's views and B's ``signoff`` run (``-j 8``), B's own checks
 and the pictures. The committed views of each revision were replaced by the
 ones this run wrote before that revision's ``signoff`` run (commits f552229
-and d60d3c8), and the clone's copies were updated to match. Machine memory
+and d60d3c8), and the clone's copies were updated to match; the clone also
+took the respin's pin fix and B's ``frozen.except`` list as committed
+(1d56b7b, a1fb286), and nothing else changed in it. Machine memory
 is the used memory, sampled every 30 s; stage times come from the dates of
 the stage outputs. Timing and power that involve the fakeram macros rest on
 their typical-only views and the configured macro power, so those figures
