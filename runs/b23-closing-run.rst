@@ -120,8 +120,8 @@ database (52 min; excerpt ``b23-signoff.log``): ``SIGNOFF PASS
 motion_estimator: 30 passed; not applicable: frozen, antenna, levels,
 record``. The lock check applied and passed, and ``rebuilt`` passed 5 of 5.
 Figures from its report: setup +10.0 ps at SS, +142.1 at TT, +210.5 at FF;
-hold +0.6 ps at FF (``u_fill/win_wr_data[5]`` to the window macro's
-``macro_write_data[5]``), +18.8 at TT, +35.6 at SS; shift mode setup +582.7
+hold +0.6 ps at FF (``u_fill/win_wr_data[5]`` to the window's write-data
+register ``u_window/macro_write_data[5]``), +18.8 at TT, +35.6 at SS; shift mode setup +582.7
 ps at SS; slew at most 308.1 ps at FF and 297.5 ps at SS (limit 320); clock
 slew 39.9 ps at TT (limit 60); port registers within 16.9 ps of the mean at
 SS (limit 50); IR drop 1.50% on VDD (9.4 mV) and 1.77% on VSS (11.1 mV);
@@ -183,8 +183,8 @@ under 40 ps at either (``scripts/hold_class_table.py`` on this run's
   macro          337         25.1         7.8      13.9     26.3       33.8             0
   data          3710         10.0         0.6       3.2     23.4       33.1             0
 
-The data class carries the worst endpoint, a window macro's write data at
-0.6 ps, which is also sign-off's worst hold at FF. It lost 9.4 ps from its
+The data class carries the worst endpoint, the window's write-data register
+at 0.6 ps, which is also sign-off's worst hold at FF. It lost 9.4 ps from its
 10 ps margin at global route to the extracted wires, within the class's 99%
 drop of 23.4 ps, so the margin held by a thin amount rather than by design.
 

@@ -109,9 +109,9 @@ configured macro power, so they are estimates.
 
 ## Open items
 
-- Release 1.2's hold margin at FF is +0.6 ps (sign-off, run B23), at the
-  write data of a window macro (`u_fill/win_wr_data[5]` to
-  `u_window/macro_write_data[5]`, a data path). Hold repair at global route
+- Release 1.2's hold margin at FF is +0.6 ps (sign-off, run B23), on a
+  data path between two flops (`u_fill/win_wr_data[5]` to the window's
+  write-data register `u_window/macro_write_data[5]`). Hold repair at global route
   gave the data class 10 ps, and the extracted wires took 9.4 ps of it
   (the class's 99% drop is 23.4 ps), so the margin held by a thin amount.
   Setup at SS is +10.0 ps, where the SLVT to LVT swap stops by design. The
