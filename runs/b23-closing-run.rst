@@ -184,9 +184,10 @@ under 40 ps at either (``scripts/hold_class_table.py`` on this run's
   data          3710         10.0         0.6       3.2     23.4       33.1             0
 
 The data class carries the worst endpoint, the window's write-data register
-at 0.6 ps, which is also sign-off's worst hold at FF. It lost 9.4 ps from its
-10 ps margin at global route to the extracted wires, within the class's 99%
-drop of 23.4 ps, so the margin held by a thin amount rather than by design.
+at 0.6 ps, which is also sign-off's worst hold at FF. It had 25.0 ps at
+global route, well above the class's 10 ps margin, and lost 24.3 ps to the
+extracted wires, more than the class's 99% drop of 23.4 ps (worst 33.1), so
+it met by a thin amount that no margin planned.
 
 Power at SS by group (``scripts/power_report.tcl``, the command of ``make
 power-report``, on the final database, its SPEF and the activity of A's

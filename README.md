@@ -111,9 +111,10 @@ configured macro power, so they are estimates.
 
 - Release 1.2's hold margin at FF is +0.6 ps (sign-off, run B23), on a
   data path between two flops (`u_fill/win_wr_data[5]` to the window's
-  write-data register `u_window/macro_write_data[5]`). Hold repair at global route
-  gave the data class 10 ps, and the extracted wires took 9.4 ps of it
-  (the class's 99% drop is 23.4 ps), so the margin held by a thin amount.
+  write-data register `u_window/macro_write_data[5]`). It had 25.0 ps on the global
+  route's estimate, above the data class's 10 ps margin, and lost 24.3 ps
+  to the extracted wires, more than 99% of the class's endpoints lose
+  (23.4 ps; worst 33.1), so it met by a thin amount that no margin planned.
   Setup at SS is +10.0 ps, where the SLVT to LVT swap stops by design. The
   macro arcs are typical-only views (estimates).
 - `make signoff` as one target from a fresh clone of the release commit has
