@@ -59,7 +59,7 @@ the block's outstanding reads when it asserts.
 The tree figures below are what the sibling engines must be balanced
 against.
 They come from ``scripts/clock_report.tcl`` on the extracted wires of
-revision A's final database of release 1.2 in its closing run B23 (``make
+revision A's final database of release 1.2 in run B23 (``make
 own-checks``), counted from
 the clock port to each register's clock pin and each macro's clock pin.
 Revision B has the same tree, since its respin adds no cell and moves none.
@@ -191,7 +191,7 @@ revision are also kept in the repository under ``views/reva`` and
 ``signoff`` run, whose ``rebuilt`` check compares them with the kept copies,
 so a kept view that no longer matches its database fails sign-off.
 GDS, netlist and SPEF stay build products.
-Run B23, release 1.2's closing run, wrote both kept sets (``make views``
+Run B23 wrote both kept sets (``make views``
 for each revision); the fast model's clock-to-output of ``res_valid`` is
 432 to 532 ps over the loads of the table's first row, against 699 to 877
 ps in the slow model (revision A; B's differ by under 0.2 ps; release 1.1:

@@ -17,32 +17,33 @@ candidate column stripes below the macro row. The picture colours the cells
 of each unit, draws the clock trunk and the tree's roots, and marks the pin
 groups on the edges.
 
-Release 1.2 is **signed off** for both revisions in run B23: `SIGNOFF PASS
-motion_estimator: 30 passed`, `OWN CHECKS PASS`, `SIGNOFF PASS
-motion_estimator_revb: 30 passed` and `REVB OWN CHECKS PASS`, with the views
-of both equal to the committed ones (`rebuilt`). It mends three faults of
-the register file and the core crossing in both revisions (the RTL freeze
-table below), and its shift SDC holds the scan flops' SE pins at 1 in place
-of `scan_en`, so that the clock gates pass their edge in shift mode. B23
-laid out a fresh clone of commit f57f7d1 (`make build/backend/8_final.gds`,
-2 h 15 min, 41.0 GB used at most on the machine) and then ran the parts of
-`make signoff` by hand, overlapped. Against release 1.1, revision A has
-1,510 hold repair cells in place of 1,652, 105,534 placed standard cells in
-place of 106,105, 1.159 mW of standard-cell leakage at SS and 115.0 mW in
-place of 115.2; the hold margin at FF is thinner, +0.6 ps against +7.5
-(record [runs/b23-closing-run.rst](runs/b23-closing-run.rst), sign-off
-excerpts [runs/b23-signoff.log](runs/b23-signoff.log) and
+Release 1.2 is **not signed off**. The requirements sign a design off by
+one `make signoff` from a clean checkout that gives `SIGNOFF PASS` at every
+level and passes the project's own checks, and that run has not passed for
+release 1.2 (open items). Run B23 laid out a fresh clone of commit f57f7d1
+(`make build/backend/8_final.gds`, 2 h 15 min, 41.0 GB used at most on the
+machine) and ran the parts of `make signoff` by hand, overlapped: `SIGNOFF
+PASS motion_estimator: 30 passed`, `OWN CHECKS PASS`, `SIGNOFF PASS
+motion_estimator_revb: 30 passed` and `REVB OWN CHECKS PASS`, with the
+views of both equal to the committed ones (`rebuilt`). Release 1.2 mends
+three faults of the register file and the core crossing in both revisions
+(the RTL freeze table below), and its shift SDC holds the scan flops' SE
+pins at 1 in place of `scan_en`, so that the clock gates pass their edge in
+shift mode. Against release 1.1, B23's revision A has 1,510 hold repair
+cells in place of 1,652, 105,534 placed standard cells in place of 106,105,
+1.159 mW of standard-cell leakage at SS and 115.0 mW in place of 115.2; the
+hold margin at FF is thinner, +0.6 ps against +7.5 (record
+[runs/b23-closing-run.rst](runs/b23-closing-run.rst), sign-off excerpts
+[runs/b23-signoff.log](runs/b23-signoff.log) and
 [runs/b23-signoff-revb.log](runs/b23-signoff-revb.log)).
 
-Release 1.2 is commit a1fb286 (the records follow it). Its layout inputs
-are those of f57f7d1; the commits from there to a1fb286 add the views that
-B23 wrote, the bench case and unit tests that came during the run, and the
-respin's pin fix and revision B's `frozen.except` list that B's layout
-needed. To rebuild it: clone the release commit, make `build/` an empty
-folder (or a link to one), put the locked limits beside the clone, and run
-`make signoff JOBS=12`; it needs about 5 hours and 44 GB. That whole
-target from a fresh clone of the release commit has not been run (open
-items).
+Release 1.2 is commit a1fb286. Its layout inputs are those of f57f7d1; the
+commits from there to a1fb286 add the views that B23 wrote, the bench case
+and unit tests that came during that run, and the respin's pin fix and
+revision B's `frozen.except` list that B's layout needed. To rebuild it:
+clone the release commit, make `build/` an empty folder (or a link to one),
+put the locked limits beside the clone, and run `make signoff JOBS=12`; it
+needs about 5 hours and 44 GB.
 
 Release 1.1 (commit 4fdd7e6) was signed off for both revisions in run B21
 (`make signoff JOBS=12` from a fresh clone: `MAKE SIGNOFF PASS` in 4 h 59
@@ -117,11 +118,12 @@ configured macro power, so they are estimates.
   (23.4 ps; worst 33.1), so it met by a thin amount that no margin planned.
   Setup at SS is +10.0 ps, where the SLVT to LVT swap stops by design. The
   macro arcs are typical-only views (estimates).
-- `make signoff` as one target from a fresh clone of the release commit has
-  not been run. B23 laid out a clone of f57f7d1 and ran the target's parts
-  by hand; the commits after f57f7d1 change no layout stage's input, but the
-  respin's pin fix and revision B's `frozen.except` came during the run,
-  and the sign-off runs judged the bench of f57f7d1.
+- Release 1.2 is not signed off: `make signoff` as one target from a clean
+  checkout of the release has not passed for it. B23 laid out a clone of
+  f57f7d1 and ran the target's parts by hand; the commits after f57f7d1
+  change no layout stage's input, but the respin's pin fix and revision B's
+  `frozen.except` came during the run, and the sign-off runs judged the
+  bench of f57f7d1, not the `apb_clear` run of commit 4d2685c.
 - The sign-off mutant check of run B23 left mutant 13 (`write_access`
   inverted in `status_write`) alive; the `apb_clear` run of commit 4d2685c
   fails on that copy of the RTL (`eco/revb_bench.sh` on a copy), and CI's
