@@ -92,7 +92,7 @@ Bench runs are named by their plusargs (``test=workload`` and so on).
      - The repair after detailed routing was planned as a route of the changed nets only. Run B9's rounds on 355 such nets left 34, 26 and 33 marker pairs, and the router's incremental mode over the whole database reached 46.7 GB in B4, so there would be no final database.
      - high
      - The aim is that the extracted wires leave nothing to repair. The route of the whole design after a repair (``flow/eco_reroute.tcl``) stays in the chain as the fallback, and a run that takes it misses the one-route target.
-     - the repair stage's decision line and the route count in each run record: in the closing runs of releases 1.1 and 1.2, ``ECO DECISION: no repair`` and one whole-design route (``runs/b21-closing-run.rst``, ``runs/b23-closing-run.rst``; trial ``runs/b15-b16-recovery-trial.rst``)
+     - the repair stage's decision line and the route count in each run record: in the closing runs of releases 1.1 and 1.2, ``ECO DECISION: no repair`` and one whole-design route (``runs/b21-closing-run.rst``; for release 1.2 ``runs/b23-closing-run.rst`` and the closing run ``runs/b24-closing-run.rst``, whose databases of revision A are byte for byte B23's; trial ``runs/b15-b16-recovery-trial.rst``)
    * - S2
      - An SLVT to LVT swap judged by setup slack alone takes the clock tree's SLVT buffers, inverters and gates, which lie on no data path, and would move the latest clock pin (335.3 ps in B11) past 350 ps; the slew stage's drivers would go back over 320 ps.
      - high
@@ -107,9 +107,9 @@ Bench runs are named by their plusargs (``test=workload`` and so on).
      - No run reported leakage on its own, and sign-off records only total power, so a leakage target had no base.
      - medium
      - ``scripts/power_report.tcl`` reports leakage, internal and switching power by group at SS on the workload's activity and the extracted wires, and fails without its SPEF or activity. It ran on release 1.0's final database first, as the base.
-     - ``make power-report`` on release 1.0's final database (``runs/b15-power.rpt``) and on the closing runs' (``runs/b21-power.rpt``, ``runs/b23-power.rpt``), ``make power-report-bad``
+     - ``make power-report`` on release 1.0's final database (``runs/b15-power.rpt``) and on release 1.1's and 1.2's (``runs/b21-power.rpt``; ``runs/b23-power.rpt`` on B23's final database, which the closing run B24 rebuilt byte for byte), ``make power-report-bad``
    * - S5
      - A cell target of 108,500 did not fit 2,500 hold cells on B11's other cells, and B11's hold cells include the tree stage's own repair.
      - medium
      - B11's hold cells are recounted stage by stage from its databases (``scripts/hold_cells.py``), and the cell target is 110,000.
-     - the hold cells by stage in the run record: 7,972 in release 1.0 (B11, recounted), 1,652 in the closing run of release 1.1 (``runs/b21-closing-run.rst``), 1,510 in that of release 1.2 (``runs/b23-closing-run.rst``)
+     - the hold cells by stage in the run record: 7,972 in release 1.0 (B11, recounted), 1,652 in the closing run of release 1.1 (``runs/b21-closing-run.rst``), 1,510 in release 1.2 (``runs/b23-closing-run.rst``, the same databases as its closing run B24)

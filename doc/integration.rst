@@ -59,7 +59,8 @@ the block's outstanding reads when it asserts.
 The tree figures below are what the sibling engines must be balanced
 against.
 They come from ``scripts/clock_report.tcl`` on the extracted wires of
-revision A's final database of release 1.2 in run B23 (``make
+revision A's final database of release 1.2 in run B23, which its closing run B24
+rebuilt byte for byte (``make
 own-checks``), counted from
 the clock port to each register's clock pin and each macro's clock pin.
 Revision B has the same tree, since its respin adds no cell and moves none.
@@ -148,7 +149,7 @@ with the run that made it.
 Signal routing stays on M2 to M7, and M8 and above are free over the block
 apart from those straps.
 
-The block draws 115.0 mW at SS on the workload (release 1.2, run B23, the
+The block draws 115.0 mW at SS on the workload (release 1.2, closing run B24, the
 signoff command's power check; release 1.1: 115.2 mW; release 1.0: 117.3 mW), 81.2 mW of it in the macros as sign-off counts their
 configured power (5 mW per window macro, 3 mW per staging macro and 4 mW for
 the current-block macro in the limits); that share is an estimate.
@@ -192,7 +193,8 @@ revision are also kept in the repository under ``views/reva`` and
 so a kept view that no longer matches its database fails sign-off.
 GDS, netlist and SPEF stay build products.
 Run B23 wrote both kept sets (``make views``
-for each revision); the fast model's clock-to-output of ``res_valid`` is
+for each revision), and the closing run B24 wrote them again equal
+(sign-off's ``rebuilt`` check); the fast model's clock-to-output of ``res_valid`` is
 432 to 532 ps over the loads of the table's first row, against 699 to 877
 ps in the slow model (revision A; B's differ by under 0.2 ps; release 1.1:
 436 to 525 and 710 to 888 ps).

@@ -291,7 +291,7 @@ Area is the standard-cell and macro area from the placer.
      - none
    * - B23
      - f57f7d1
-     - closing run of release 1.2: A's flow to GDS from a fresh clone (2 h 15 min, one whole-design route, 1,510 hold cells, 105,534 cells, leakage 1.159 mW), then the parts of make signoff by hand: SIGNOFF PASS motion_estimator (30 passed), OWN CHECKS PASS; B's respin clean in round 2 after the pin fix of 1d56b7b, SIGNOFF PASS motion_estimator_revb (30 passed) once frozen.except named the 13 nets with a new VIA12 (a1fb286), REVB OWN CHECKS PASS; views of both committed
+     - layout of release 1.2: A's flow to GDS from a fresh clone (2 h 15 min, one whole-design route, 1,510 hold cells, 105,534 cells, leakage 1.159 mW), then the parts of make signoff by hand: SIGNOFF PASS motion_estimator (30 passed), OWN CHECKS PASS; B's respin clean in round 2 after the pin fix of 1d56b7b, SIGNOFF PASS motion_estimator_revb (30 passed) once frozen.except named the 13 nets with a new VIA12 (a1fb286), REVB OWN CHECKS PASS; views of both committed
      - +10.0
      - 0.0
      - +0.6 (FF)
@@ -299,3 +299,13 @@ Area is the standard-cell and macro area from the placer.
      - 0 router markers; routing check and deck clean for both revisions
      - 30,175
      - `b23-closing-run.rst`
+   * - B24
+     - dc6cc97
+     - closing run of release 1.2: make signoff JOBS=12 as one target from a fresh clone with an empty build/ link, 4 h 05 min: MAKE SIGNOFF PASS; SIGNOFF PASS motion_estimator (29 passed) and motion_estimator_revb (29 passed), the lock check not applied (no locked limits beside the clone; passed in runs of its own on a second clone), OWN CHECKS PASS, REVB OWN CHECKS PASS; A's databases byte for byte B23's, mutants 30 of 30; B clean in round 2
+     - +10.0
+     - 0.0
+     - +0.6 (FF)
+     - none
+     - 0 router markers; routing check and deck clean for both revisions
+     - 30,175
+     - `b24-closing-run.rst`

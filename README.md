@@ -9,7 +9,7 @@ the neighbouring face into a padded band. The block is one flat level,
 ASAP7 at 1.0 GHz with OpenROAD-flow-scripts synthesis and our own OpenROAD
 stages.
 
-<img src="runs/layout.png" alt="Final layout of release 1.2, run B23, by unit" width="480">
+<img src="runs/layout.png" alt="Final layout of release 1.2, runs B23 and B24, by unit" width="480">
 
 The window macros stand in four facing pairs along the north edge, the
 staging and current-block macros along the west edge, and the eight
@@ -17,25 +17,30 @@ candidate column stripes below the macro row. The picture colours the cells
 of each unit, draws the clock trunk and the tree's roots, and marks the pin
 groups on the edges.
 
-Release 1.2 is **not signed off**. The requirements sign a design off by
-one `make signoff` from a clean checkout that gives `SIGNOFF PASS` at every
-level and passes the project's own checks, and that run has not passed for
-release 1.2 (open items). Run B23 laid out a fresh clone of commit f57f7d1
-(`make build/backend/8_final.gds`, 2 h 15 min, 41.0 GB used at most on the
-machine) and ran the parts of `make signoff` by hand, overlapped: `SIGNOFF
-PASS motion_estimator: 30 passed`, `OWN CHECKS PASS`, `SIGNOFF PASS
-motion_estimator_revb: 30 passed` and `REVB OWN CHECKS PASS`, with the
-views of both equal to the committed ones (`rebuilt`). Release 1.2 mends
-three faults of the register file and the core crossing in both revisions
-(the RTL freeze table below), and its shift SDC holds the scan flops' SE
-pins at 1 in place of `scan_en`, so that the clock gates pass their edge in
-shift mode. Against release 1.1, B23's revision A has 1,510 hold repair
-cells in place of 1,652, 105,534 placed standard cells in place of 106,105,
-1.159 mW of standard-cell leakage at SS and 115.0 mW in place of 115.2; the
-hold margin at FF is thinner, +0.6 ps against +7.5 (record
-[runs/b23-closing-run.rst](runs/b23-closing-run.rst), sign-off excerpts
-[runs/b23-signoff.log](runs/b23-signoff.log) and
-[runs/b23-signoff-revb.log](runs/b23-signoff-revb.log)).
+Release 1.2 is **signed off** for both revisions in run B24, one `make
+signoff JOBS=12` from a fresh clone of commit dc6cc97 (the release commit
+a1fb286 and its records, with no input of the flow, the respin or sign-off
+changed): `SIGNOFF PASS motion_estimator: 29 passed`, `OWN CHECKS PASS`,
+`SIGNOFF PASS motion_estimator_revb: 29 passed`, `REVB OWN CHECKS PASS` and
+`MAKE SIGNOFF PASS` in 4 h 05 min, with the views of both equal to the
+committed ones (`rebuilt`). In that run the lock check did not apply (`N/A
+lock`), since the locked limits were not put beside the clone; on a second
+clone of the same commit with them beside it, the lock check passed for
+both revisions (open items). Release 1.2 mends three faults of the register
+file and the core crossing in both revisions (the RTL freeze table below),
+and its shift SDC holds the scan flops' SE pins at 1 in place of `scan_en`,
+so that the clock gates pass their edge in shift mode. Revision A's
+databases in B24 are byte for byte those of run B23, which laid out a clone
+of f57f7d1 and ran the parts of `make signoff` by hand. Against release
+1.1, revision A has 1,510 hold repair cells in place of 1,652, 105,534
+placed standard cells in place of 106,105, 1.159 mW of standard-cell
+leakage at SS and 115.0 mW in place of 115.2; the hold margin at FF is
+thinner, +0.6 ps against +7.5 (records
+[runs/b24-closing-run.rst](runs/b24-closing-run.rst) and
+[runs/b23-closing-run.rst](runs/b23-closing-run.rst), which holds the stage
+figures of these databases; sign-off excerpts
+[runs/b24-signoff.log](runs/b24-signoff.log) and
+[runs/b24-signoff-revb.log](runs/b24-signoff-revb.log)).
 
 Release 1.2 is commit a1fb286. Its layout inputs are those of f57f7d1; the
 commits from there to a1fb286 add the views that B23 wrote, the bench case
@@ -43,7 +48,7 @@ and unit tests that came during that run, and the respin's pin fix and
 revision B's `frozen.except` list that B's layout needed. To rebuild it:
 clone the release commit, make `build/` an empty folder (or a link to one),
 put the locked limits beside the clone, and run `make signoff JOBS=12`; it
-needs about 5 hours and 44 GB.
+needs about 4 to 5 hours and 42 GB.
 
 Release 1.1 (commit 4fdd7e6) was signed off for both revisions in run B21
 (`make signoff JOBS=12` from a fresh clone: `MAKE SIGNOFF PASS` in 4 h 59
@@ -59,19 +64,20 @@ rewired, every instance and every layer through M1 as in A (the XOR of the
 GDS layers through M1 is empty). Its touched nets are routed with every
 other wire held, in rounds checked by the router's checker, and each marker
 between two objects becomes a keep-out for the new wires, and on M2 for the
-new pins, in the next round (run B23: 10 markers after round 0, 1 after
+new pins, in the next round (runs B23 and B24: 10 markers after round 0, 1 after
 round 1, none after round 2). Its frozen check lists the 13 nets that gain
 a new VIA12 on an output pin under `frozen.except`, with the XOR standing
 behind them.
 
 ## Targets and results
 
-Release 1.2, run B23 (layout of commit f57f7d1). Each revision's figures
+Release 1.2, run B24 (commit dc6cc97; revision A's databases byte for byte
+those of run B23). Each revision's figures
 come from its own `signoff` run with `--record` (recorded in
 [runs/signoff.csv](runs/signoff.csv)) and its own checks, in that run.
 Release 1.1's figures are revision A's of run B21 (commit 4fdd7e6).
 
-| Target | Requirement | Release 1.2, A (B23) | Release 1.2, B (B23) | Release 1.1, A (B21) |
+| Target | Requirement | Release 1.2, A (B24) | Release 1.2, B (B24) | Release 1.1, A (B21) |
 |---|---|---|---|---|
 | Clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup +10.0 ps at SS, +142.1 at TT, +210.5 at FF; hold +0.6 ps at FF, +18.8 at TT, +35.6 at SS; shift mode setup +582.7 ps at SS; slew at most 308.1 ps against 320; clock slew 39.9 ps at TT (limit 60) | setup +10.0 ps at SS, +142.1 at TT, +210.5 at FF; hold +0.6 ps at FF, +18.8 at TT, +35.6 at SS; shift mode setup +582.7 ps at SS; slew at most 308.1 ps; clock slew 39.9 ps at TT | setup +10.2 ps at SS, +162.7 at TT, +225.0 at FF; hold +7.5 ps at FF, +19.0 at TT, +32.9 at SS; shift mode setup +730.4 ps at SS; slew at most 293.9 ps; clock slew 53.0 ps at TT |
 | Throughput | at most 2,314 cycles per block | 2,128 on the workload (500-cycle AXI latency); 1,278 on an interior block row | 2,139 on the workload (the specification's throughput section traces the 11 cycles to the random read latency); 1,278 interior | 2,128 on the workload; 1,278 on an interior block row |
@@ -85,16 +91,16 @@ Release 1.1's figures are revision A's of run B21 (commit 4fdd7e6).
 | Static IR drop | within 3% per rail | 1.50% on VDD (9.4 mV), 1.77% on VSS (11.1 mV), fed at the 196 VDD and 168 VSS M8 landing points | 1.50% on VDD (9.4 mV), 1.77% on VSS (11.1 mV) | 1.63% on VDD, 2.04% on VSS |
 | Power | estimate | 115.0 mW at SS on the workload, 81.2 mW of it the macros' configured power; standard-cell leakage 1.159 mW (scripts/power_report.tcl) | 114.9 mW at SS on the workload, 81.2 mW of it the macros' configured power | 115.2 mW at SS; standard-cell leakage 1.161 mW |
 | Spares | about 2% of instances, 20 um from every site | 1.98% (91 clusters, 2,093 cells of 105,545 instances); farthest row site 17.5 um; all 4,004 tied inputs on routed nets on M2 or above | 11 of A's spares rewired (at most 30), on the same 2,093 spare cells | 1.99% (2,116 cells of 106,116 instances); farthest row site 17.5 um |
-| Function | bench, coverage, mutants | 11 bench runs pass on the RTL and on both netlists (22 gate-level items); lines 99.9%, branches 99.7%; mutants 29 of 30 and 18 of 20 (bench of f57f7d1; the survivor fails the `apb_clear` run of commit 4d2685c) | 12 bench runs (A's 11 and pad_wait) pass on the RTL and both netlists (24 gate-level items); lines 99.9%, branches 99.7%; mutants 29 of 30 and 18 of 20 (the same survivor) | 11 bench runs pass on the RTL and both netlists; lines 99.9%, branches 99.7%; mutants 30 of 30 and 18 of 20 |
+| Function | bench, coverage, mutants | 11 bench runs pass on the RTL and on both netlists (22 gate-level items); lines 99.9%, branches 99.7%; mutants 30 of 30 and 18 of 20 | 12 bench runs (A's 11 and pad_wait) pass on the RTL and both netlists (24 gate-level items); lines 99.9%, branches 99.7%; mutants 30 of 30 and 18 of 20 | 11 bench runs pass on the RTL and both netlists; lines 99.9%, branches 99.7%; mutants 30 of 30 and 18 of 20 |
 
-Revision B's new paths in run B23, timed alone by `make respin-timing`:
+Revision B's new paths in run B24, timed alone by `make respin-timing`:
 worst setup 24.1 ps and hold 41.2 ps at SS in func, 463.5 and 15.5 ps at FF in func, 802.0 and 41.2 ps at SS in shift, 899.0 and 15.5 ps at FF in shift (release 1.1, run B21: 78.5 and 46.0, 494.3 and 18.9, 796.4 and 46.0, 895.5 and 18.9 ps).
 
 Release 1.1's own targets (power and area recovery at the same outline),
 on revision A's final database, against release 1.0's revision A (runs B11
 and B15, whose final databases are the same):
 
-| Figure | Release 1.0 (B11, B15) | Target | Release 1.1 (B21) | Release 1.2 (B23) |
+| Figure | Release 1.0 (B11, B15) | Target | Release 1.1 (B21) | Release 1.2 (B24, databases of B23) |
 |---|---|---|---|---|
 | Hold repair cells, all stages | 7,972 (tree 2,383, global route 5,455, extracted wires 134) | at most 2,500 | 1,652 (tree 919, global route 733, extracted wires 0) | 1,510 (tree 781, global route 729, extracted wires 0) |
 | Placed standard cells | 112,325 | at most 110,000 | 106,105 | 105,534 |
@@ -110,7 +116,7 @@ configured macro power, so they are estimates.
 
 ## Open items
 
-- Release 1.2's hold margin at FF is +0.6 ps (sign-off, run B23), on a
+- Release 1.2's hold margin at FF is +0.6 ps (sign-off, run B24), on a
   data path between two flops (`u_fill/win_wr_data[5]` to the window's
   write-data register `u_window/macro_write_data[5]`). It had 25.0 ps on the global
   route's estimate, above the data class's 10 ps margin, and lost 24.3 ps
@@ -118,16 +124,15 @@ configured macro power, so they are estimates.
   (23.4 ps; worst 33.1), so it met by a thin amount that no margin planned.
   Setup at SS is +10.0 ps, where the SLVT to LVT swap stops by design. The
   macro arcs are typical-only views (estimates).
-- Release 1.2 is not signed off: `make signoff` as one target from a clean
-  checkout of the release has not passed for it. B23 laid out a clone of
-  f57f7d1 and ran the target's parts by hand; the commits after f57f7d1
-  change no layout stage's input, but the respin's pin fix and revision B's
-  `frozen.except` came during the run, and the sign-off runs judged the
-  bench of f57f7d1, not the `apb_clear` run of commit 4d2685c.
-- The sign-off mutant check of run B23 left mutant 13 (`write_access`
-  inverted in `status_write`) alive; the `apb_clear` run of commit 4d2685c
-  fails on that copy of the RTL (`eco/revb_bench.sh` on a copy), and CI's
-  function group runs the mutant check on it. Two module mutants survive as
+- The lock check did not apply in run B24's two `signoff` runs (`N/A
+  lock`, 29 checks passed where B21 and B23 passed 30): the locked limits
+  were not beside the clone. It ran and passed on a second clone of the same
+  commit with them beside it (`signoff lock`: `LOCK PASS`; `signoff run
+  --only lock`: 3 of 3 items for A, 2 of 2 for B), as runs of their own,
+  not as part of the closing run.
+- The sign-off mutant check of run B24 catches 30 of 30 mutants of the
+  whole design (mutant 13, `write_access` inverted in `status_write`, which
+  survived in B23, fails the `apb_clear` run). Two module mutants survive as
   before. Mutant 101 (`u_padding.advance` stuck at 1 in the logic of
   `stage4_flip`) is equivalent, and the bench says why beside the cube run.
   Mutant 103 (`u_apb_reset_return.first_stage` never reset) only delays the
@@ -140,7 +145,7 @@ configured macro power, so they are estimates.
   needs it rewritten from `respin_vias.txt`. A change of M1 on those nets
   would pass that check; the XOR of every GDS layer through M1
   (`scripts/xor_base_layers.py`, in `make respin-check`) covers them and
-  passes in run B23.
+  passes in run B24.
 - The respin's stand-in pins are sized by the project's own reading of the
   M2 rules (40 nm at least, 40 nm end to end, 20 nm at corners) and its own
   model of the neighbouring vias' M2. In run B23 that model drew a
@@ -149,13 +154,20 @@ configured macro power, so they are estimates.
   made M2 shapes for the pins too. The model itself is unchanged, so such a
   miss costs a round, and a miss on a layer the pins do not use would show
   first in sign-off's routing and drc checks.
-- The rtl check does not prove every compare point: in run B23, 1 of
+- Revision B's respin does not repeat byte for byte: from the same final
+  database of A and the same keep-outs, run B24's respin routed two touched
+  nets (`u_core_crossing/pad_wait_set`, `u_registers/snapshot_pad_wait_select`)
+  on slightly different M2 and M3 segments than run B23's (27 lines of the
+  DEF), and wrote the same 295 new-via lines in another order. Both layouts
+  pass B's sign-off and own checks and give the same views; the cause was
+  not traced.
+- The rtl check does not prove every compare point: in run B24, 1 of
   53,252 on revision A (`u_padding.line_sum[10]`) and 1 of 53,257 on revision B (the same point) rest on 20,000
   random cycles.
 - The bench's workload figure moves by about 11 cycles per block with the
   random read latency (seeds 1 to 40: 2,128 to 2,139 on revision A), so it
   cannot tell the two revisions apart (specification, Throughput).
-- CI takes 27 to 55 minutes against an aim of 20 (1,947 s for `.ci/run` with an empty HOME on a clean clone of commit 6c696a1, run B23's record, alone on the machine; 2,493 s on commit 4d2685c beside B23's sign-off of revision B; 1,828 s on
+- CI takes 27 to 55 minutes against an aim of 20 (1,923 s for `.ci/run` with an empty HOME on a clean clone of commit dbafe36 beside run B24's final stages; 1,947 s for `.ci/run` with an empty HOME on a clean clone of commit 6c696a1, run B23's record, alone on the machine; 2,493 s on commit 4d2685c beside B23's sign-off of revision B; 1,828 s on
   commit f57f7d1 beside run B23's synthesis and placement; 1,826 s on commit
   6c90b14 alone on the machine; 3,295 s on commit e351d37 on an earlier
   machine), most of it the timing-driven global placement of 101,000 cells.
@@ -222,10 +234,10 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
 
 `build/` is a plain folder in a fresh clone; every result is rebuilt from the
 committed files. Revision A: `make gds` builds its final database and GDS in
-`build/backend` (2 h 15 min on 8 threads in run B23), and `signoff run
+`build/backend` (1 h 56 min on 8 threads in run B24), and `signoff run
 signoff/motion_estimator.toml` judges it. Revision B: `make revb-sources
 revb-synth respin` patches the sources under `build/revb/src`, synthesizes
-them and respins A's final database into `build/revb` (about 30 minutes in run B23;
+them and respins A's final database into `build/revb` (22 minutes in run B24;
 it needs A's database and never starts A's flow), and `signoff run
 signoff/motion_estimator_revb.toml` judges it. `make signoff` does all of
 it, with every own check and the views.
