@@ -167,7 +167,7 @@ configured macro power, so they are estimates.
 - The bench's workload figure moves by about 11 cycles per block with the
   random read latency (seeds 1 to 40: 2,128 to 2,139 on revision A), so it
   cannot tell the two revisions apart (specification, Throughput).
-- CI takes 27 to 55 minutes against an aim of 20 (1,923 s for `.ci/run` with an empty HOME on a clean clone of commit dbafe36 beside run B24's final stages; 1,947 s for `.ci/run` with an empty HOME on a clean clone of commit 6c696a1, run B23's record, alone on the machine; 2,493 s on commit 4d2685c beside B23's sign-off of revision B; 1,828 s on
+- CI takes 27 to 55 minutes against an aim of 20 (1,863 s for `.ci/run` with an empty HOME on a clean clone of commit 0efccc9, run B24's record, alone on the machine; 1,923 s on commit dbafe36 beside run B24's final stages; 1,947 s for `.ci/run` with an empty HOME on a clean clone of commit 6c696a1, run B23's record, alone on the machine; 2,493 s on commit 4d2685c beside B23's sign-off of revision B; 1,828 s on
   commit f57f7d1 beside run B23's synthesis and placement; 1,826 s on commit
   6c90b14 alone on the machine; 3,295 s on commit e351d37 on an earlier
   machine), most of it the timing-driven global placement of 101,000 cells.
